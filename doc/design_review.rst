@@ -1,0 +1,171 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by working concrete cases through it: area and
+pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans
+and the design's own hazards. The first review found R1 to R11. A second review of the fixed plan
+found the six cases S1 to S6. Every fix below is part of the specification and the interface
+specification.
+
+A test or run marked "planned" does not exist yet. Testbench runs are named by their ``+test=``
+value. The Murphi models are ``slot_protocol`` and ``scheduler``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At ``LOOKAHEAD`` 2 the step A,A,A,A with A missing resolves over two cycles. Lanes 0 and 1
+       allocate slot X, lanes 2 and 3 hit X in the next cycle and add a second use. The single job
+       finishes once, X keeps a use for ever, and after 16 such steps intake stops. X,Y,X,Y does the
+       same at ``LOOKAHEAD`` 4
+     - high
+     - A step register holds each lane's slot and each job's mask, new indices are also compared
+       with the resolved lanes of their own step, and each (step, slot) pair adds one use
+     - ``sharing`` (A,A,A,A and X,Y,X,Y over more than 16 tiles), ``scheduler`` at ``LOOKAHEAD`` 2
+       and 4. Planned
+   * - R2
+     - With whole slots in one bank, a fill closes that bank for 64 cycles. In the multicast stream
+       A,B,C,A,D,E the fill of E lands in A's bank and all four ports idle for 64 cycles while three
+       banks are unused
+     - high
+     - Beats are striped over the banks, so the fill and every reader move one bank per cycle and a
+       job can follow its own fill two beats behind
+     - ``workload`` (``tile_interval_cycles``, ``port_rate_beats_per_cycle``), ``fill_conflict``.
+       Planned
+   * - R3
+     - The testbench sees only the ports, so the six-cycle latency and the one-cycle recycle had no
+       observable start event and could not be measured
+     - high
+     - The interface states the offsets (R beat to grant, grant to port, allocation to ARVALID), and
+       each figure is defined from port events
+     - ``workload`` (``portN_latency_cycles``, spread 0), ``recycle`` (``slot_recycle_cycles``).
+       Planned. The RTL assertion of the six-edge depth is in place
+   * - R4
+     - At ``LOOKAHEAD`` 6 starting from lane 3 of word w, the look-ahead needs words w, w+1 and w+2,
+       and w and w+2 sit in the same single-read macro. The loop from macro output through the
+       compare back to the macro address was also about 600 ps on top of the macro's 240 ps
+     - high
+     - Registered macro outputs refill a three-word window of flip-flops, and the macro addresses
+       depend only on the window's fill and the queue pointers
+     - placement run (window and look-ahead paths), ``random`` and ``sharing`` (windows that
+       straddle words). Planned
+   * - R5
+     - Clearing the enable, writing a new base and setting the enable takes about 72 cycles, while 128
+       queued steps take over 8,000 to drain. Capturing the base on the enable's rise fetched the old
+       stream's tiles from the new base with no error
+     - high
+     - The core enters the enabled state only when the enable is 1 and it is idle, and captures the
+       base and clears the tags then
+     - ``reenable`` (enable cleared, base written and enable set within 100 cycles in mid-traffic).
+       Planned
+   * - R6
+     - With the slot FIFO advancing on RLAST, RLAST on beat 41 left beats 42 to 63 unfilled and the
+       jobs waiting for ever. Advancing by count shifted every later burst into the wrong slot. A
+       beat with no AR outstanding was written into a live tile
+     - high
+     - The FIFO advances on RLAST only. An early RLAST marks the tile and counts it filled, a 64th
+       beat without RLAST marks it and later beats are dropped until RLAST, and a stray beat is
+       dropped and flagged
+     - ``axi_errors`` (each of the three), ``slot_protocol``. Planned
+   * - R7
+     - A registered ``idx_ready`` stayed high at the edge where ``rst_n`` fell, so a word handed over
+       then was lost. Credits sent in the synchronizer's cycles after release were ignored, which can
+       leave an array with two buffers and no credit, stalling every port. ``apb_pready`` was not held
+       during ``presetn``
+     - high
+     - The synchronizer output gates every valid and ready output at once, the core leaves reset on
+       the third edge and the interface says nothing earlier is taken, ``apb_pready`` is low during
+       ``presetn``, and the sequencer, router and arrays share ``rst_n``
+     - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic, and words, credits and APB
+       accesses in each of the first four cycles after release). Planned
+   * - R8
+     - Status and the error index lived in the core and crossed as levels. After ``presetn`` the
+       status read the old error again, a second error was invisible, and the 16-bit index could be
+       read torn
+     - medium
+     - Sticky bits and the error index live in the ``pclk`` domain, are set through a handshake with
+       held data and are cleared by writing one. The counters are core totals whose copies
+       ``presetn`` clears
+     - ``apb_reset`` and ``axi_errors`` (an error, ``presetn`` alone, a status read, a clear and a
+       second error). Planned
+   * - R9
+     - At sign-off's power (the macros' Liberty power plus 4.5 and 1.5 mW each, about 212 mW, 4.1
+       W/mm2) and with each rail's bumps 50 um apart, the kit's measured case scales to a drop of 3.3
+       to 6.5% against the 2.5% limit
+     - high
+     - Each macro is clocked only when accessed, bumps are taken as 16 um pads on a 40 um grid with
+       the sources under the pads, an M8 and M9 mesh of at least 40% cover over via arrays, and the
+       17.5 mV is split between mesh, vias, M5 and rails
+     - IR analysis of the first floorplan with estimated power, then sign-off's drop from the first
+       full pass. Planned
+   * - R10
+     - 16 macros, eight 6 um channels and a 10 um column need 325.5 um against the planned 322 um
+       core, and with any core margin a 2:1 core gives a die of about 1.98:1
+     - high
+     - The die is 2:1, the core area comes from 56% utilization, the row must fit across the core,
+       and the channel width comes from a global-route trial before the outline is fixed at RTL freeze.
+       The port 2 and 3 registers may sit at the strips' east ends
+     - global-route trial of the channel widths, placement run, the ``die_aspect`` goal. Planned
+   * - R11
+     - The limit of 100,000 cells passes a synthesized netlist of up to 150,000 cells, twice the
+       customer's 50,000 as placed
+     - medium
+     - None. The limit is a ceiling at twice the estimate, because synthesis settings alone move the
+       count by half. The count as placed is reported at each synthesis and placement, and
+       ``LOOKAHEAD`` is set to come nearest 50,000
+     - cell counts in the run records from the first synthesis. Planned
+   * - S1
+     - A word with all four lanes 16'hFFFF has no job, so a step made from it would enter the step FIFO
+       and never have a last grant. It would block the FIFO's head and stop every port
+     - high
+     - Such a word is discarded when it is resolved and never enters the step FIFO
+     - ``sharing`` (single words and runs of them), ``scheduler``. Planned
+   * - S2
+     - An array whose reset is released a few cycles before the block's sends its first credit while
+       the block is still in reset. The credit is lost, and an array with one or two buffers can stall
+       its port for ever
+     - high
+     - Arrays send their first credit no earlier than 16 cycles after their own reset release
+       (integration rule)
+     - ``core_reset`` (array resets released up to 3 cycles apart from the block's, first credit 16
+       cycles after). Planned
+   * - S3
+     - With beat i of slot s in bank (s+i) mod 4, the bank of beat 0 depends on the slot. At every
+       tile boundary the fill and each reader jump to a new phase and can meet again, so a port that
+       reads resident tiles while fills run loses a cycle at tile boundaries and falls below one beat
+       per cycle
+     - medium
+     - Beat i of every slot is stored in bank i mod 4, so the fill and all readers keep their phase
+       across tiles. Every last beat is then in bank 3, and at most one job finishes per cycle
+     - ``fill_conflict`` (each port's rate while fills run), ``workload``. Planned
+   * - S4
+     - A 64th beat without RLAST counts the tile filled, its jobs finish and its use count reaches
+       zero. The slot was then free and could be reallocated while the rest of the old burst was still
+       arriving, and those late beats were written into the new tile as if clean
+     - high
+     - A slot is free only when its use count is zero and its burst is done (RLAST accepted)
+     - ``axi_errors`` (64 beats without RLAST, then a late RLAST, with a miss waiting for the slot),
+       ``slot_protocol`` with the seeded bug. Planned
+   * - S5
+     - Software rewrites a tile in memory while a valid copy is resident. The next step that names it
+       hits the old copy, which is delivered without any error
+     - medium
+     - None in hardware, because the block cannot see memory writes. Software must clear the enable,
+       wait for STATUS.busy to read 0 and set the enable again before the index is sent again, which
+       clears every tag (integration notes, section Software)
+     - ``reenable`` (without the sequence the old copy may arrive, with it the new one). Planned
+   * - S6
+     - With a toggle handshake, a reset of one side alone leaves the two toggles different. The other
+       side then sees an event that never happened, with stale or zero data
+     - medium
+     - A four-phase handshake with request and acknowledge idle at 0, each side reset by its own
+       reset, and the data held by the core until acknowledged. ``rst_n`` never creates an event, and
+       an event already reported can be reported again after ``presetn``, as the interface states
+     - ``core_reset`` and ``apb_reset`` (exactly one error, then each reset alone, and no false
+       event). Planned

@@ -1,0 +1,14 @@
+Isthmus-KVG
+===========
+
+Isthmus-KVG is the block-sparse key/value tile gather unit of a long-context inference accelerator.
+It reads the tile indices that the attention mask keeps, fetches each 4 KB tile once from its HBM3E
+channel over AXI4, holds up to 16 tiles in SRAM and multicasts them to four query-tile matrix arrays
+under credit control. The chip carries 32 instances. One instance is implemented flat in ASAP7 at
+1.2 GHz, with about 50,000 cells and 18 SRAM macros.
+
+- `Specification <spec.rst>`_: function, memories, floorplan, clocking, power, timing and size.
+- `Interface specification <interface.rst>`_: ports, registers, cycle offsets and resets, as the
+  testbench checks them.
+- `Integration notes <integration.rst>`_: what the chip must provide around the block.
+- `Design review <design_review.rst>`_: the faults found in the architecture and what covers them.

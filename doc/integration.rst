@@ -1,0 +1,163 @@
+Isthmus-KVG integration notes
+=============================
+
+Isthmus-KVG is placed 32 times on the chip, once beside each HBM3E channel's router, with the
+attention sequencer on its west side and the four query-tile matrix arrays to the north and east.
+These notes say what the chip around one instance must provide. The pins, registers and timing are
+specified in the interface specification, and the floorplan in the specification, section Floorplan.
+
+
+Pins
+----
+
+The pin positions follow the data flow inside the block, so that each 128-bit slice of a beat enters
+and leaves next to the macros that hold it. The exact positions come from the LEF that make builds,
+and the spans below are those of the current outline, which is to be fixed at RTL freeze from the
+first synthesis and the pin-access trial.
+
+The slot macros form one row across the middle of the core in eight units of about 39.5 um. Slice s
+(bits 128s+127 to 128s of every beat) is held by units 2s and 2s+1, counted from the west, so slice s
+spans about 79 um starting 79s um from the core's west edge, which lies 2.16 um inside the die's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins, west to east or south to north
+   * - North
+     - Above slice s: ``cons0_data`` and ``cons1_data`` bits 128s+127 to 128s, so the order is slice 0,
+       1, 2, 3 from the west and ports 0 and 1 share each slice's span. The pin placer orders the 256
+       pins inside a span. ``cons0_valid``, ``cons0_last``, ``cons0_error``, ``cons0_credit`` and
+       the same four of port 1 sit within 10 um of the centre
+   * - East
+     - Port 3 (all its pins, credit included) in the lower half, port 2 in the upper half
+   * - South
+     - ``m_axi_rdata`` bits 128s+127 to 128s under slice s. The AR channel, ``m_axi_rvalid``,
+       ``m_axi_rlast``, ``m_axi_rresp``, ``m_axi_rready``, ``clk`` and ``rst_n`` within 30 um of
+       the centre
+   * - West
+     - From the south: the index stream below the macro row, ``scan_en``, ``scan_in`` and
+       ``scan_out`` beside the row, then ``pclk``, ``presetn`` and the APB above it
+
+Each array's port therefore arrives at the block in four groups of 128 data bits, one per slice, and
+the array side should keep the same slice grouping on its own edge. The north ports' wires must cross
+no other slice's span, and the east ports take their halves of the east edge in full.
+
+Signal pins are on M4 and M6 on the east and west edges and on M5 and M7 on the north and south
+edges. The block uses M1 to M7 for signals and M8 and M9 for power.
+
+
+Resets and credits
+------------------
+
+The sequencer, the router's AXI port and the arrays' port logic must take ``rst_n`` together with the
+block. The block drops every valid and ready output at once when ``rst_n`` falls, which breaks any
+transfer in flight: an AR held by ``m_axi_arvalid``, a burst being returned, a tile being delivered.
+With a shared reset all sides forget those transfers together, and a burst in flight is not delivered
+after the reset.
+
+The block counts credits from the third rising edge of ``clk`` after ``rst_n`` rises. An array must
+send its first credit no earlier than 16 ``clk`` cycles after its own reset release. That covers a
+skew of a few cycles between the array's release and the block's and the uncertainty of both
+synchronizers, so no credit is lost and no port stalls for want of one. Each array sends one pulse
+for each free tile buffer, and never has more than 31 credits outstanding.
+
+``presetn`` resets only the APB side. It may be shared with the APB bridge or driven on its own, and
+the core goes on running through it.
+
+
+AXI4
+----
+
+The block is an AXI4 read master that uses only the AR and R channels and drives only
+``m_axi_arvalid`` and ``m_axi_araddr``. The router must tie the other AR fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Field
+     - Value
+     - Reason
+   * - ARID
+     - one fixed ID
+     - bursts must return in AR order, which the block relies on
+   * - ARLEN
+     - 63
+     - 64 beats, one 4 KB tile
+   * - ARSIZE
+     - 64 bytes
+     - a full 512-bit beat
+   * - ARBURST
+     - INCR
+     -
+
+RID is not used, so the router must return the bursts in the order of their ARs. ``m_axi_rready`` is
+high whenever the block is out of reset, so the router never sees back-pressure on R. Every AR is for
+a 4 KB aligned tile, so no burst crosses a 4 KB boundary.
+
+
+Power
+-----
+
+The block's grid assumes the chip's microbumps are 16 um pads on a 40 um grid over the block, VDD
+and VSS alternating, and its static drop analysis places the supply sources under those pads. The
+block's 2.5% limit per rail runs from the bumps down to its cells, so the drop in the package and
+bumps belongs to the chip's budget. If the chip's bump plan differs, the block's drop must be analysed
+again. The block draws about 180 mW at 1.2 GHz under a sustained workload, about 260 mA per rail at
+0.7 V.
+
+
+Software
+--------
+
+The registers are on a 32-bit APB port in the ``pclk`` domain, and accesses never wait on the core.
+To start the block:
+
+1. Write BASE with bits 39 to 12 of the address of tile 0.
+2. Write CTRL with 1. The block opens ``idx_ready`` once it is enabled, and the sequencer can stream.
+
+To change the base, write CTRL with 0, write BASE and write CTRL with 1. The block fetches and delivers
+every index it has already taken from the old base before it captures the new one, so no polling is
+needed. A write of BASE while CTRL.enable is 1 is refused with PSLVERR.
+
+A tile that has been fetched stays resident and keeps taking hits. After software rewrites a tile in
+memory, it must clear the enable, wait until STATUS.busy reads 0, and set the enable again before the
+sequencer sends that index again. Re-entering the enabled state clears every tag. Without that
+sequence the block can deliver the old copy of the tile, and nothing reports it.
+
+After an error, STATUS shows which kind occurred and ERROR_INDEX holds the index of the most recent
+marked tile. Writing 1 to a status bit clears it. The arrays also see the error directly, as
+``consN_error`` on the last beat of the marked tile. TILES_FETCHED and HITS are copies of the core's
+totals, at most 40 ``pclk`` cycles old.
+
+
+Hand-off views
+--------------
+
+Make builds every view from a clean checkout into the build folder. None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block merged with the cells' and macros' layouts
+   * - LEF
+     - the abstract: outline, pins with their layers and positions, obstructions on M1 to M7 and the
+       power pins on M8 and M9
+   * - Liberty
+     - timing views at the slow, typical and fast corners, each written in a session of its own
+   * - Netlist
+     - the routed netlist with the scan chains, and the synthesized netlist
+   * - SPEF
+     - the extracted parasitics of the routed block
+   * - SDC
+     - the constraints for the functional and scan shift modes
+
+The macros have typical views only, so every timing figure in the Liberty views that passes through a
+macro is an estimate.

@@ -1,0 +1,546 @@
+Isthmus-KVG specification
+=========================
+
+Isthmus-KVG gathers the key and value tiles that a block-sparse attention mask keeps and hands them to
+four query-tile matrix arrays. It reads tile indices from the attention sequencer, fetches each
+missing tile from one HBM3E channel over AXI4, keeps up to 16 tiles in an SRAM slot buffer and sends
+every tile to the arrays that asked for it. When several arrays need the same tile in the same step,
+the tile is read once and multicast to all of them.
+
+The chip carries 32 instances, one per HBM3E channel, and this document covers one instance,
+implemented flat in ASAP7. The core clock is 1.2 GHz (833 ps) because one channel's 64 data bits at
+9.6 Gb/s deliver exactly one 64-byte beat per cycle. A tile is 32 tokens by 128 dimensions of FP8
+E4M3, which is 4 KB or 64 beats, so the sustained rate the design is built for is one tile fetched
+every 64 cycles, with each consumer port taking one beat per cycle.
+
+The ports, registers and every cycle offset that can be observed at the pins are given in the
+interface specification. The integration notes cover what the surrounding chip must provide.
+
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+The attention sequencer streams 64-bit index words on a valid/ready interface. Each accepted word is
+written into an index queue of two SRAM macros, which holds 128 words (512 indices) of look-ahead.
+The scheduler reads the queue through a small window of flip-flops, compares the coming indices with
+the tags of the 16 slots, counts how many pending jobs use each slot and allocates at most one free
+slot per cycle. Every allocation issues one AXI4 read burst. The returning beats are written into the
+slot buffer, and a per-bank arbiter reads them back out through a crossbar to the four consumer
+ports, under the control of tile credits from the arrays.
+
+.. table:: Main structures
+
+   ====================  ======================================================================
+   Structure             Contents
+   ====================  ======================================================================
+   Index queue           2 ``fakeregfile_64x64`` macros, 128 words of 4 indices
+   Window                3 words (12 indices) in flip-flops
+   Slot table            16 slots: tag, valid, marked, burst done, use count, fill count
+   Step FIFO             16 resolved steps
+   AR queue, slot FIFO   up to 16 queued ARs, 16 outstanding reads
+   Slot buffer           4 banks of 4 ``fakeram_256x128`` macros, 16 slots of 64 beats
+   Crossbar              per port and 128-bit slice, one 4-to-1 choice of the banks
+   Consumer ports        4 ports of 512 bits, each with a 5-bit credit counter
+   ====================  ======================================================================
+
+Steps and jobs
+~~~~~~~~~~~~~~
+
+Lane p of an index word (bits 16p+15 to 16p) names the tile that consumer port p needs next, or holds
+16'hFFFF when port p needs nothing in that step. Tiles are therefore numbered 0 to 65534. One word is
+one step. The lanes of a step that carry the same index form one job, and the job's port mask is the
+set of those lanes. A step with k distinct indices (not counting 16'hFFFF) has k jobs.
+
+For example, the word with lanes (7, 7, 12, 16'hFFFF) is one step with two jobs: tile 7 for ports 0
+and 1, read once and multicast, and tile 12 for port 2. Port 3 skips the step. A word whose four lanes
+are all 16'hFFFF has no job and is discarded when it is resolved, so it never occupies the step FIFO.
+
+Every port receives its jobs in step order. A job starts when every port in its mask has had the last
+beat of its previous job granted and holds a tile credit, and starting takes one credit from each of
+those ports. Jobs of one step with disjoint masks start independently, so in the example above port 2
+does not wait for ports 0 and 1.
+
+Index queue and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Accepted words alternate between the two queue macros, even words in macro 0 and odd words in macro
+1, 64 words in each. The macros' outputs are registered and refill a window of three words in
+flip-flops beside the scheduler. Because each macro can be read once per cycle, the window can take
+up to two words in one cycle.
+
+The macros' read addresses are computed from the queue pointers and from how full the window is, and
+never from the look-ahead result of the same cycle. We did this because a loop from macro output
+through the compare and back to the macro address would cost about 600 ps of logic and wire on top of
+the macro's 240 ps clock to output. Three words are needed because the look-ahead can take up to six
+indices starting at lane 3 of a word, which reaches into the word after next.
+
+Look-ahead and slot table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle the look-ahead takes the next ``LOOKAHEAD`` indices of the window in step and lane order.
+``LOOKAHEAD`` is a parameter of the top, planned at 4 and allowed from 2 to 6. Lanes holding 16'hFFFF
+count towards the ``LOOKAHEAD`` indices and resolve at once as "no job". Every other index is compared
+with the 16 slot tags, with the other indices of the same cycle and with the lanes of its own step
+that were resolved in earlier cycles. A tag matches only while it is valid and not marked.
+
+Resolution runs in order. It stops before the second distinct miss of the cycle, where a distinct
+miss is an index that matches no tag and no index resolved earlier in the same cycle or step, so at
+most one slot is allocated per cycle. It also stops before a miss while no slot is free, and before
+the first lane of a new step while the completed step cannot enter the step FIFO.
+
+A step is assembled in a step register that holds each lane's slot and each job's port mask. Equal
+indices of one step always join one job, however many cycles the step takes to resolve, and each
+(step, slot) pair adds exactly one use to the slot. An index of a later step that names a slot
+already in use adds a use of its own. The use count therefore equals the number of unfinished jobs
+that name the slot, at most 17 (16 steps in the FIFO and one being assembled), and it is held in five
+bits.
+
+The first distinct miss of a cycle takes one free slot. It writes the tag, sets valid, clears marked,
+burst done and the fill count, sets the use count to one plus any other use resolved onto the same
+slot in that cycle (for example the next step's lane with the same index), and queues an AR.
+
+A slot is free when its use count is zero, its burst is done (the beat with RLAST has been accepted)
+and it is not hit in the same cycle. The tag of a free slot stays valid, so a later step that asks for
+the same tile revives it with a hit and no fetch. The allocator picks the first free slot after the
+one it allocated last, starting at slot 0 after reset and after each entry into the enabled state.
+
+The burst-done condition matters when a burst ends badly. A tile whose 64th beat arrives without RLAST
+counts as filled and its jobs can finish, but more beats of its burst are still on their way. If the
+slot were reallocated at that point, those late beats would be written into the new tile, so the slot
+is held until RLAST has been accepted.
+
+Slot recycle
+~~~~~~~~~~~~
+
+The use count is decremented in the cycle in which a job's last beat is granted, and a slot whose
+count reaches zero can be allocated in the next cycle, as the customer's requirements, section
+Targets, ask. This is a one-cycle loop and the deepest logic in the design, about 20 levels. It runs
+from the read grant to the count register, then from the count register through the free test and
+the round-robin choice to the tag and count writes.
+
+Because beat i of every slot is stored in bank i mod 4, every last beat is read from bank 3, so at most
+one job finishes per cycle and the count update needs only one decrement.
+
+Fetch
+~~~~~
+
+Every allocation queues one AR for the whole tile, at the captured tile base plus the index times
+4 KB. ARs are issued in allocation order with one ID, so the R beats return in the same order, and a
+slot FIFO of 16 entries, pushed at each AR handshake, maps every beat to its slot. RREADY is high
+whenever the core is out of reset, so the fill never stalls the channel.
+
+Each slot counts its filled beats, and the slot FIFO advances on a beat with RLAST only, so whatever a
+burst does wrong, the beats of later bursts still land in their own slots. A burst that breaks the
+rules marks its tile, and the interface specification, section AXI read channel, gives the outcome of
+each case. Two of them need care inside the block. An early RLAST counts the tile as filled, so its
+jobs finish instead of waiting for beats that never come. After a 64th beat without RLAST the rest of
+the burst is dropped until its RLAST, and the slot stays out of use until then.
+
+A marked tile is masked from the tag compare. Jobs that already name it are delivered with the error
+on their last beat, and a later step that needs the same index misses and fetches it again into
+another slot. Each of these events is reported to the APB side, with the tile index for the tile
+errors.
+
+Slot buffer
+~~~~~~~~~~~
+
+The slot buffer has four banks, each built from four ``fakeram_256x128`` macros, one macro per
+128-bit slice of the 512-bit beat. Macro (bank b, slice s) holds bits 128s+127 to 128s. Beats are
+striped across the banks, and beat i of slot s is stored in bank i mod 4 at word {s, i[5:2]}. Each bank
+thus holds a quarter of every slot.
+
+Each bank serves one access per cycle and the fill write has priority. A continuous fill moves to the
+next bank every cycle, and so does every reader, so while a fill runs three banks are left for reads.
+A reader that meets the fill on a bank waits one cycle and is then out of phase with it. Because the
+bank of a beat does not depend on the slot, a fill and the readers keep their phase from one tile to
+the next, and a job can follow its own fill two beats behind.
+
+Read arbitration and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each started job asks for its next beat i once that beat is filled (fill count above i). Each bank
+grants its oldest requesting job, ordered by step and then by the lowest port in the job's mask. A
+granted read moves through six registers. Every port in the job's mask sees the beat in the same
+cycle, because all ports' pipelines have the same depth:
+
+.. table:: Read pipeline (grant in cycle c)
+
+   ==========  ==============================================================
+   Edge        Register loaded
+   ==========  ==============================================================
+   end of c    1, bank address register
+   end of c+1  2, SRAM read
+   end of c+2  3, read register (one per macro, above its channel)
+   end of c+3  4, crossbar register (per port and slice)
+   end of c+4  5, station
+   end of c+5  6, port output register at the pins
+   ==========  ==============================================================
+
+The fill passes two registers, the AXI input register and the fill station under each slice, and
+is written at the third edge after the beat is accepted. In the cycle before the write, grants to the
+bank being written are blocked, because a read granted then would reach the SRAM at the same edge as
+the write. The offsets that follow at the pins are stated in the interface specification, section
+Cycle offsets. The customer's requirements, section Targets, allow at most six
+cycles from a granted read to the port output register, and this pipeline uses exactly six.
+
+A port's next job can be granted in the cycle after its previous job's last grant, so a port takes
+one beat every cycle across tile boundaries as long as credits and filled beats are there.
+
+Credits
+~~~~~~~
+
+Each consumer port has a credit counter that counts up to 31. Every credit pulse from the array adds
+one credit and every job start takes one. A credit stands for one tile, so an array with two tile
+buffers holds at most two credits outstanding. The exact rules, including overflow, are in the
+interface specification, section Credits.
+
+Control
+~~~~~~~
+
+The APB registers live in the ``pclk`` domain, so an APB access never waits on the core. The core has
+two states, disabled and enabled, and is disabled after reset.
+
+The control enable crosses to the core through a two-flop synchronizer. The core leaves the enabled
+state as soon as the synchronized enable is 0. Intake then closes, and every word already accepted is
+still fetched and delivered. The core enters the enabled state only when the synchronized enable is 1
+and the core is idle, and at that moment it captures the tile base, clears every tag's valid bit and
+restarts the round-robin pointer at slot 0. Idle means that the index queue, window, step register
+and step FIFO are empty, no AR is queued and the slot FIFO is empty, so no read is outstanding. The
+read pipeline may still be emptying, which is harmless.
+
+Waiting for idle protects the queued steps. Clearing the enable, writing a new base and setting the
+enable again takes about 72 core cycles over APB, while 128 queued steps take over 8,000 cycles to
+drain. If the base were captured on the enable's rise, queued indices of the old stream would be
+fetched from the new base with no error.
+
+The same rule covers a tile that software rewrites in memory. A resident copy keeps taking hits, so
+software must clear the enable, wait for the busy bit to read 0 and set the enable again before the
+sequencer sends that index again (see the integration notes, section Software).
+
+Error events (the three tile flags, stray beats and credit overflows, with the index of the marked
+tile) are collected in the core into a pending set and sent to the ``pclk`` domain through a
+four-phase handshake, and the core holds their data until the handshake completes. The APB side
+requests copies of the two core totals (tiles fetched and hits) through a second four-phase
+handshake, continuously, so the copies are at most some tens of ``pclk`` cycles old.
+
+Resets
+~~~~~~
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low, asserted asynchronously and
+released through two-flop synchronizers. Every other register resets synchronously on the
+synchronizer's output. The synchronizer output falls together with the reset input, and the top gates
+``idx_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and every ``consN_valid``, ``consN_last`` and
+``consN_error`` with it, so no port takes or offers a transfer from the moment the reset is asserted.
+
+``rst_n`` alone clears the whole core: queue, window, step register, step FIFO, tags, use and fill
+counts, credits, AR queue, slot FIFO and read pipeline, the counter totals and pending error events.
+Outstanding reads are forgotten. The APB registers keep their values, and the core starts disabled
+and takes the enable and base again as described under Control.
+
+``presetn`` alone returns the APB registers, sticky status bits, error index and counter copies to
+their defaults and holds ``apb_pready`` low. The enable then reads 0, so the core leaves the enabled
+state and drains. The core's totals are not cleared by ``presetn``.
+
+The edge-by-edge behaviour after each reset is given in the interface specification, section Resets.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop except those of the reset synchronizers is a scan flip-flop (``SDFH``, whose only
+output is inverted). The synchronizer flip-flops are non-scan cells with an asynchronous reset. The
+flip-flops are stitched by location into 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+14 shift on ``clk`` and chain 15 on ``pclk``, and no chain ends on the first stage of a
+synchronizer. With about 10,500 flip-flops the ``clk`` chains are about 700 long, so one load at the
+100 MHz shift clock takes about 7 us.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``kvg_clock_gate``. There is one per
+128-bit data register group, enabled by that group's load, and one per macro clock, enabled by the
+macro's access, about 90 in all. ``scan_en`` drives the test enable of every gate and holds every
+macro's chip enable and write enable off, so shift neither reads nor writes the SRAMs. Valid, last and
+error bits stay outside gated groups, so they are defined from the first cycle after reset.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The slot protocol is model-checked in Murphi at the smallest size at which requests collide. The
+model ``slot_protocol`` covers the messages between look-ahead, slot table, AXI, read grants and job
+completion, in which a message that a state does not expect is an error. The model ``scheduler``
+follows the scheduler pipeline cycle by cycle with all its tables, at ``LOOKAHEAD`` 2 and 4. Both
+check ownership (no slot is reallocated while in use or before its burst is done, and a beat is
+written only into the slot at the head of the slot FIFO), data, order and freedom from deadlock. The
+models' notes give their sizes, what they leave out and their results, and each counterexample they
+find becomes a testbench case and a rule in this section. ``make model`` runs them.
+
+
+Memories
+--------
+
+.. table:: Macros
+
+   =====================  =====  =============  ============================================  ===========================
+   Macro                  Count  Size (um)      Pins                                          Use
+   =====================  =====  =============  ============================================  ===========================
+   ``fakeram_256x128``    16     16.72 x 84.00  267 signals, all on the west edge in M4 at    slot buffer, bank b slice s
+                                                0.288 um pitch, read data low, write data in
+                                                the middle, address and clock at the top
+   ``fakeregfile_64x64``  2      8.36 x 28.00   all on the west edge in M4                    index queue
+   =====================  =====  =============  ============================================  ===========================
+
+The macro area is 16 x 1,404.5 + 2 x 234.1 = 22,940 um2. The kit gives these macros typical views only
+(218 ps clock to output, 50 ps setup and hold), so every timing figure on a macro path is an
+estimate and carries a 10% derate, which makes the clock to output 240 ps. The kit's own simulation
+model of ``fakeram_256x128`` ORs writes into the array and its ``fakeregfile_64x64`` model has the
+wrong ports, so we use our own models of both.
+
+
+Floorplan
+---------
+
+The figures in this section are to be fixed at RTL freeze from the first synthesis and the pin-access
+trial. Until then they are estimates derived from the cell count in section Size estimate.
+
+Outline
+~~~~~~~
+
+The die, not the core, is twice as wide as it is tall. Utilization is the standard-cell area (scan
+flip-flops and taps included) plus the macro area, over the core area, measured on the placed scan
+netlist before the clock tree. The customer's requirements set it at 56% to start with, because die
+cost is multiplied by 32 instances.
+
+With a cell area A and a core margin m on every side, the core area is (A + 22,940) / 0.56 and a 2:1
+die makes the core width equal to twice the core height plus 2m. The margin is 2.16 um (eight rows).
+The last column is the room left across the core after the macro row with 6.048 um channels and an
+8 um east column:
+
+.. table:: Outline against cell area (56% utilization, 2.16 um core margin)
+
+   =============  =============  =============  =============  ===========  ==========
+   Cell area um2  Core area um2  Core (um)      Die (um)       Strip (um)   Spare (um)
+   =============  =============  =============  =============  ===========  ==========
+   5,500          50,785         320.9 x 158.3  325.2 x 162.6  37.1         -3.0
+   6,000          51,678         323.7 x 159.7  328.0 x 164.0  37.8         -0.2
+   6,500          52,571         326.4 x 161.1  330.7 x 165.4  38.5         2.5
+   7,000          53,464         329.2 x 162.4  333.5 x 166.7  39.2         5.3
+   =============  =============  =============  =============  ===========  ==========
+
+We expect 6,000 to 7,000 um2 of cells, which gives a core of about 325 x 161 um. The strip height is
+what is left above and below the macro row, (core height - 84) / 2.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two slot macros stacked would be 168 um tall, more than the core, so the 16 slot macros form one row
+across the middle of the core. They are paired into eight units of (macro in R180, channel, macro in
+MX). Both macros of a unit then face the channel with their pins, and in both the read data pins are
+at the north end. Units 2s and 2s+1, counted from the west, hold slice s (banks 0 and 1, then banks 2
+and 3), so everything that handles one 128-bit slice stays local to two units.
+
+The row is 16 x 16.72 = 267.5 um of macros plus eight channels. Each channel must take the M4 stubs
+and the vias of two facing columns of 267 pins and carries pin escapes only, so it is blocked to
+placement. With channels of 6.048 um (126 M5 tracks) the row is 315.9 um, which fits a 56% core for
+any cell area above about 4,600 um2. With an 8 um east column for the port 2 and 3 registers it is
+323.9 um, which fits above about 6,050 um2. If the first synthesis gives less, we drop the column and
+put those registers at the east ends of the strips before we lower the utilization. The channel width
+comes from a global-route trial of the macro pins at two or three widths, and the narrowest width
+that routes without overflow is taken. Each channel's mouth keeps room for about five hold buffers on
+every macro input that enters from the south.
+
+Signals cross the row north to south on M5 and M7 and east to west on M6, which the macros leave free.
+No repeater can sit over the row, so a path that crosses it must cover the 84 um unbuffered.
+
+Strips
+~~~~~~
+
+The north strip, about 38 um tall, holds the read registers above each channel, the crossbar and
+crossbar registers above each slice, the stations, and the port 0 and 1 output registers along the
+north edge. The south strip holds the AXI input register and the fill station under each slice, the
+scheduler (window, look-ahead, slot table, delivery, arbiter and AR issue) at the centre near the AR
+pins, and the index queue macros at the west end with their pins facing east. The port 2 and 3
+output registers sit at the east end (in the east column or at the ends of the strips), and the APB
+registers at the north-west corner.
+
+At 56% the strips are only about a quarter full of cells, because the macros take most of the
+utilization. The room goes to the wide buses, the repair and hold buffers (about five per macro input
+for the 50 ps hold) and the stations.
+
+Pins
+~~~~
+
+.. table:: Pins by edge
+
+   ======  =====  ===============================================================================
+   Edge    Pins   Contents and order
+   ======  =====  ===============================================================================
+   North   1,032  consumer ports 0 and 1. Each slice's 128 bits of port 0 and of port 1 sit above
+                  that slice, so the order is by slice (integration notes, section Pins)
+   East    1,032  consumer port 2 in the upper half, port 3 in the lower half
+   South   561    AXI. ``m_axi_rdata`` bits 128s+127 to 128s under slice s, the AR channel, the
+                  R control bits, ``clk`` and ``rst_n`` at the centre
+   West    182    index stream in the lower part, scan in the middle, APB with ``pclk`` and
+                  ``presetn`` in the upper part
+   ======  =====  ===============================================================================
+
+The east edge is the tightest. Its 1,032 pins on about 165 um need one pin every 0.16 um. Pins on
+every second track of M4 (0.096 um) give about 1,700 places on one layer, so the edge holds them, and
+alternating M4 and M6 spreads them further. The north edge has 256 data pins over each slice's 79 um,
+and the valid, last, error and credit pins of ports 0 and 1 at its centre.
+
+Buses
+~~~~~
+
+.. table:: Buses of 64 bits or wider
+
+   ======================  ============  ===================================================  =========================
+   Bus                     Width         Path                                                 Pipeline stations
+   ======================  ============  ===================================================  =========================
+   AXI read data           512           south pins to each slice's input register            input register
+   fill                    512 x 4       fill station to the write data pins, slice-local     fill station
+   bank read data          16 x 128      read pins to read registers, north, under 45 um      read register
+   ports 0 and 1           2 x 512       crossbar register, station, output register, north   3
+   ports 2 and 3           2 x 512       crossbar register, station, output register, east    3
+   index stream and queue  64, 2 x 64    west pins, intake, queue macros, window              3
+   ======================  ============  ===================================================  =========================
+
+The bus plan that the customer receives adds the routing layers and the worst setup slack of each bus
+from the signed-off run.
+
+
+Clocking
+--------
+
+The ``clk`` pin is at the south centre, next to the scheduler and the AR pins, and the tree is fed
+from there. The macros' clock pins hang from the tree ahead of the bank registers, so that a macro is
+clocked about 60 ps before its registers at the slow corner and about 35 ps before them at the fast
+corner. That lead covers the macro's 50 ps hold against the bank address and fill station registers
+together with their own clock to output, and it gives the read path from the macro to the read
+register the same margin. The fill station and bank address registers stay off SLVT, so their clock
+to output does not eat into the hold margin.
+
+``pclk`` has its own small tree in the north-west, where the APB registers are. The two clocks are
+asynchronous, and only the synchronizers and the handshake registers join them. In scan shift both
+run at 100 MHz.
+
+
+Power plan and IR budget
+------------------------
+
+.. table:: Power estimate
+
+   ====================================  =========
+   Part                                  mW
+   ====================================  =========
+   Macros, the customer's estimate       75
+   Macro clocks under the workload       26
+   Logic                                 80
+   Total                                 about 180
+   ====================================  =========
+
+Sign-off counts each macro's Liberty power plus the customer's estimate of 4.5 mW per
+``fakeram_256x128`` and 1.5 mW per ``fakeregfile_64x64``, which is 16 x 4.5 + 2 x 1.5 = 75 mW. The Liberty charges 2.69 pJ
+on each macro clock edge, 3.23 mW per clock pin at 1.2 GHz. With all 20 macro clock pins running the
+macros would draw about 140 mW. We clock each macro only when it is accessed. Under the workload one
+bank fills and one bank is read in each cycle, so 8 of the 16 slot macros are clocked and the macros
+draw about 100 mW. With the logic at about 80 mW the block draws about 180 mW, roughly 3.3 W/mm2 of
+die.
+
+The limit is a static drop of 2.5% per rail at 0.7 V, 17.5 mV, measured from the bump points down to
+the cells. The block is one flat level, so the limit is its own, and the drop in the chip's package
+and bumps belongs to the chip's budget. We split it as follows:
+
+.. table:: Drop budget per rail
+
+   ======================  =====
+   Part                    mV
+   ======================  =====
+   M8 and M9 mesh          6
+   via stacks M5 to M8     4
+   M5 straps               3
+   M1 and M2 rails         2
+   margin                  2.5
+   Total                   17.5
+   ======================  =====
+
+The chip's microbumps are taken as 16 um pads on a 40 um grid, VDD and VSS alternating, so each rail
+has one bump per 3,200 um2, about 17 over the die, and each carries about 16 mA of the 260 mA. The
+drop is analysed with the sources under those pads. Rows have M1 and M2 rails. M5 straps at about
+5.4 um pitch cross the rows and the macros' M4 supply pins, and an M8 and M9 mesh of at least 40%
+cover, with M8 at 10 um pitch or less, carries the current down through via arrays. Signals keep M1
+to M7, so M6 and M7 carry only the via stacks. The grid is checked with the estimated power on the
+first floorplan and by sign-off's analysis from the first full pass on.
+
+
+Timing budget
+-------------
+
+The period is 833 ps at the slow corner (SS, 0.63 V, 100 C). Setup uncertainty takes 25 ps and the 5%
+late derate about 35 ps more on a full path, which leaves about 770 ps for logic and wire. An ASAP7
+LVT gate at the slow corner is about 25 to 35 ps, so about 20 levels fit.
+
+.. table:: Internal paths
+
+   ==============================================  ===========  ==========================================
+   Path                                            Estimate     Note
+   ==============================================  ===========  ==========================================
+   read register, crossbar, crossbar register      under 250    slice-local
+   station hop                                     about 400    up to 300 um, 84 um of it over the row
+                                                                and unbuffered
+   SRAM read to read register                      about 330    240 ps derated clock to output, 45 um,
+                                                                the macro clock lead in its favour
+   slot recycle loop                               within 770   about 20 levels, the deepest path,
+                                                                worked first
+   ==============================================  ===========  ==========================================
+
+The port budgets count from the mean clock arrival at the registers. The outside delay, the setup
+uncertainty and the derate leave the following for the path between a port register and its pin:
+
+.. table:: Port budgets
+
+   ==========================  ==========  =================================  ==================
+   Interface                   Outside ps  Inside ps (833 - outside - 25)     Registers
+   ==========================  ==========  =================================  ==================
+   consumer data out           420         388, about 370 after derate        output register at
+                                                                              the pin
+   consumer credit in          450         358, about 330 after setup         input register at
+                                                                              the pin
+   AXI in and out              300         508                                input register,
+                                                                              AR register
+   index stream in and out     350         458                                intake register
+   APB in and out              4,000       5,975 of the 10 ns ``pclk``        APB registers
+   ==========================  ==========  =================================  ==================
+
+Every path between ``clk`` and ``pclk`` is bounded at 800 ps. Hold is checked at the fast corner with
+8 ps of uncertainty, and the macros' 50 ps hold is met by the clock lead and, where that is short, by
+hold buffers next to the macro pins.
+
+
+Size estimate
+-------------
+
+.. table:: Cell estimate
+
+   =========================================  ===============
+   Part                                       Cells
+   =========================================  ===============
+   datapath flip-flops                        9,216
+   control flip-flops                         about 1,300
+   crossbar                                   about 6,000
+   control logic                              about 6,000
+   clock gates                                about 90
+   repair, hold buffers and taps              the rest
+   Total as placed                            45,000 to 50,000
+   =========================================  ===============
+
+The datapath flip-flops are the AXI input register and fill station (2 x 512), the read registers
+(16 x 128) and, for each of the four ports, the crossbar register, station and output register
+(3 x 4 x 512). The crossbar is a 4-to-1 choice for each of 2,048 output bits. At about 0.36 um2 per
+scan flip-flop, the flip-flops alone are about 3,800 um2 and all cells about 6,000 to 7,000 um2.
+``LOOKAHEAD`` moves about 800 cells per step and is set after the first synthesis to come nearest the
+customer's 50,000 cells as placed.
+
+Sixteen slots are enough for the full rate while the memory's latency stays below about 950 cycles
+(790 ns). At one tile every 64 cycles, a slot is held for about 2 cycles before its AR, the memory
+latency, 64 beats of fill and 2 cycles to its last grant, and 16 slots cover 16 x 64 = 1,024 of those
+cycles.
