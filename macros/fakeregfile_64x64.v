@@ -1,0 +1,40 @@
+// Simulation model of the kit's fakeregfile_64x64 macro (pins as its LEF and Liberty)
+
+module fakeregfile_64x64 (
+  wclk,
+  rclk,
+  wen_in,
+  ren_in,
+  waddr_in,
+  raddr_in,
+  wdata_in,
+  wmask_in,
+  rdata_out
+);
+
+  input  wire        wclk;
+  input  wire        rclk;
+  input  wire        wen_in;
+  input  wire        ren_in;
+  input  wire [5:0]  waddr_in;
+  input  wire [5:0]  raddr_in;
+  input  wire [63:0] wdata_in;
+  input  wire [63:0] wmask_in;
+  output reg  [63:0] rdata_out;
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Synchronous read, output holds until the next read
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
