@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/kvg_func.sdc",
-      "constraints/kvg_shift.sdc"
+      "constraints/kvg_flow.sdc"
     ]
   },
   "goal": {

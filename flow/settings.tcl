@@ -12,7 +12,6 @@ set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_L
 set ram_master fakeram_256x128
 set queue_master fakeregfile_64x64
-set_thread_count 8
 
 # Outline
 # The core holds standard cells (scan flops and taps included) and macros at 56%

@@ -31,3 +31,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Scan ports: in function they show the last flop of each chain, so they
+# take the index stream's budget; in shift every port is timed at 10 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.enable", "control.busy", "count_sync.acknowledge", "count_sync.request", "event_sync.acknowledge", "event_sync.request"]
+reason = "the enable, busy and both four-phase handshakes cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["event_sync.held_overflow", "event_sync.held_index", "event_sync.held_flags"]
+reason = "held by the core from the request's rise until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["count_sync.held_tiles_fetched", "count_sync.held_hits"]
+reason = "held copies, loaded before the acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.base"]
+reason = "BASE is stable while the enable is 1 and is sampled only after the synchronized enable"

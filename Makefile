@@ -1,0 +1,150 @@
+# Build of kvg from RTL through placement, with equivalence and sign-off checks
+#
+# A stage runs again when the content of one of its inputs changes, not its date. Each stage keeps
+# a record of its inputs' SHA-256 sums (build/kvg/STAGE.inputs) that is rewritten only when the sums
+# differ, and its results depend on that record alone.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD_DIR := build/kvg
+LOG_DIR := $(BUILD_DIR)/logs
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/kvg.toml
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+
+.PHONY: all synth floorplan pdn place equiv early check-floorplan check-floorplan-fails function model test picture clean FORCE
+
+all: place
+
+# Input records
+# $(call inputs,STAGE,FILES,WORDS) writes the sums of FILES and the WORDS (tool version, command).
+define inputs
+@mkdir -p $(BUILD_DIR) $(LOG_DIR)
+@sha256sum $(2) > $(BUILD_DIR)/$(1).inputs.new
+@echo '$(3)' >> $(BUILD_DIR)/$(1).inputs.new
+@if cmp -s $(BUILD_DIR)/$(1).inputs.new $(BUILD_DIR)/$(1).inputs; then \
+    rm $(BUILD_DIR)/$(1).inputs.new; \
+else \
+    mv $(BUILD_DIR)/$(1).inputs.new $(BUILD_DIR)/$(1).inputs; \
+fi
+endef
+
+# Synthesis
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
+	$(call inputs,synth,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPTS) tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_RUN))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
+	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
+	$(SYNTH_RUN) $(BUILD_DIR) $(BUILD_DIR)/rtl.f constraints/kvg_func.sdc 2>&1 | tee $(LOG_DIR)/synth.log
+	test -s $@
+
+# Layout stages
+# $(call layout,STAGE) runs flow/STAGE.tcl from the repository root.
+define layout
+rm -f $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def
+BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
+test -s $(BUILD_DIR)/$(1).odb && test -s $(BUILD_DIR)/$(1).def
+endef
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
+	$(call inputs,floorplan,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call inputs,pdn,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
+	$(call inputs,place,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
+	$(call layout,$*)
+
+# Equivalence
+# The synthesized and the placed netlist are each proved against the RTL, with scan_en held at 0.
+EQUIV_DIR := $(BUILD_DIR)/equivalence
+
+equiv: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/place.pass
+
+$(EQUIV_DIR)/reference.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)
+	$(call inputs,equivalence/reference,$(DESIGN_JSON) $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk,$(SYNTH_VERSION) $(REF_RUN))
+
+$(EQUIV_DIR)/reference.v: $(EQUIV_DIR)/reference.inputs
+	$(REF_RUN) $@ $(RTL_FILES) 2>&1 | tee $(LOG_DIR)/reference.log
+
+$(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb
+	test -s $@
+
+$(EQUIV_DIR)/%.inputs: $(BUILD_DIR)/%.v $(EQUIV_DIR)/reference.v FORCE
+	$(call inputs,equivalence/$*,$(BUILD_DIR)/$*.v $(EQUIV_DIR)/reference.v $(EQUIV_SCRIPTS) tools/tools.mk,$(EQUIV_VERSION) $(EQUIV_RUN))
+
+$(EQUIV_DIR)/%.pass: $(EQUIV_DIR)/%.inputs
+	rm -f $@
+	$(EQUIV_JOB) $(EQUIV_DIR)/$* $(EQUIV_DIR)/reference.v $(BUILD_DIR)/$*.v $(BUILD_DIR)/synth/stages
+	cd $$(realpath $(EQUIV_DIR)/$*) && $(EQUIV_RUN) 2>&1 | tee $(CURDIR)/$(LOG_DIR)/equivalence_$*.log
+	cp $(EQUIV_DIR)/$*.inputs $@
+
+# Checks
+# The early sign-off check judges the constraints and taps on the placed design.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early -j 8
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	python3 flow/check_floorplan.py $(BUILD_DIR)/place.def
+
+# The floorplan check must reject a layout that breaks its targets.
+check-floorplan-fails:
+	@mkdir -p $(LOG_DIR)
+	! python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(LOG_DIR)/check_floorplan_bad.log
+	@echo "floorplan check rejects tests/cases/floorplan_bad.def ($$(tail -1 $(LOG_DIR)/check_floorplan_bad.log))" | sed 's/ passed, / accepted, /; s/ failed)/ rejected)/'
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j 8
+
+# The test command of continuous integration
+FUNCTION_CHECKS := lock,design,bench
+
+TEST_STEPS := function check-floorplan-fails place check-floorplan equiv early
+
+test: $(TEST_STEPS)
+
+model:
+	$(MAKE) -C model
+
+# Picture of the placed design
+picture: $(BUILD_DIR)/kvg.png
+
+$(BUILD_DIR)/picture.inputs: $(BUILD_DIR)/place.odb FORCE
+	$(call inputs,picture,$(BUILD_DIR)/place.def flow/picture.tcl,picture)
+
+$(BUILD_DIR)/kvg.png: $(BUILD_DIR)/picture.inputs
+	BUILD_DIR=$(BUILD_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	test -s $@
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+print-test-steps:
+	@echo $(TEST_STEPS)
