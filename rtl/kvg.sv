@@ -57,6 +57,7 @@ module kvg #(
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_ready;
   logic south_gate_rst_n;
   logic west_gate_rst_n;
   logic north_gate_rst_n;
@@ -412,6 +413,7 @@ module kvg #(
     .pwdata         (apb_pwdata),
     .prdata         (apb_prdata),
     .pslverr        (apb_pslverr),
+    .ready          (apb_ready),
     .enable         (ctrl_enable),
     .base           (ctrl_base),
     .busy           (apb_busy),
@@ -474,7 +476,7 @@ module kvg #(
   assign cons1_error   = port_error[1] & north_gate_rst_n;
   assign cons2_error   = port_error[2] & east_gate_rst_n;
   assign cons3_error   = port_error[3] & east_gate_rst_n;
-  assign apb_pready    = apb_rst_n;
+  assign apb_pready    = apb_ready & apb_rst_n;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

@@ -1,7 +1,9 @@
 // APB register file in the pclk domain. Read data and the error response are
 // registered in the setup phase and presented in the access phase, so every
 // transfer completes with zero wait states. Writes take effect in the access
-// phase, and an event arriving together with a write-one clear wins.
+// phase, and an event arriving together with a write-one clear wins. The
+// ready output rises one cycle after reset, so a transfer held over a reset
+// release still gets its response registered first.
 
 module kvg_apb_regs #(
   parameter int LOOKAHEAD = 4
@@ -15,6 +17,7 @@ module kvg_apb_regs #(
   input  logic [31:0] pwdata,
   output logic [31:0] prdata,
   output logic        pslverr,
+  output logic        ready,
   output logic        enable,
   output logic [27:0] base,
   input  logic        busy,
@@ -35,7 +38,7 @@ module kvg_apb_regs #(
   localparam logic [9:0] WORD_LOOKAHEAD     = 10'h006;
 
   logic [9:0]  word;
-  logic        setup;
+  logic        respond;
   logic        write_access;
   logic        mapped;
   logic [31:0] read_value;
@@ -45,8 +48,8 @@ module kvg_apb_regs #(
   logic        tile_event;
 
   assign word         = paddr[11:2];
-  assign setup        = psel && !penable;
-  assign write_access = psel && penable && pwrite;
+  assign respond      = psel && !(penable && ready);
+  assign write_access = psel && penable && ready && pwrite;
   assign tile_event   = event_valid && |event_flags[2:0];
 
   // Read decode
@@ -65,12 +68,20 @@ module kvg_apb_regs #(
     endcase
   end
 
-  // Setup phase response
+  // Setup phase response, repeated while the access waits
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       prdata  <= '0;
       pslverr <= 1'b0;
-    end else if (setup) begin
+    end else if (respond) begin
       prdata  <= (mapped && !pwrite) ? read_value : 32'b0;
       pslverr <= !mapped || (pwrite && word == WORD_BASE && enable);
     end
