@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/kvg.toml
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl
 
 .PHONY: all synth floorplan pdn place equiv early check-floorplan check-floorplan-fails function model test picture clean FORCE
 
@@ -65,13 +65,13 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
-	$(call inputs,floorplan,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+	$(call inputs,floorplan,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
 $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call inputs,pdn,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+	$(call inputs,pdn,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/pdn.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
-	$(call inputs,place,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+	$(call inputs,place,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 	$(call layout,$*)
@@ -122,7 +122,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j 8
 
 # The test command of continuous integration
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 TEST_STEPS := function check-floorplan-fails place check-floorplan equiv early
 

@@ -455,7 +455,8 @@ STATUS.busy is 1 while the core is enabled or not idle.
 APB registers
 -------------
 
-The APB side has zero wait states. ``apb_pready`` is high whenever the APB side is out of reset. Read
+The APB side has zero wait states. ``apb_pready`` is high whenever the APB side is out of reset, from the
+cycle after the third ``pclk`` edge that follows the rise of ``presetn``. Read
 data and ``apb_pslverr`` are given in the access phase, and a write takes effect at the edge that
 completes it. An access to an unmapped address returns 0 with ``apb_pslverr`` 1 and has no effect.
 A write to a read-only register or bit is ignored with ``apb_pslverr`` 0. Bits not listed read 0.
@@ -583,11 +584,13 @@ are the rising edges of the reset's own clock after the reset input rises.
    * - while low
      - ``apb_pready`` is low, falling at once with ``presetn``. A transfer waits
    * - edges 1 and 2
-     - still in reset. ``apb_pready`` rises after edge 2
+     - still in reset. Nothing sampled at these edges counts
    * - edge 3
-     - the first edge at which a transfer can complete. A read whose setup phase was sampled at edge 1
-       or 2 (or earlier) returns 0 with ``apb_pslverr`` 0, whatever the address. A write whose setup
-       phase was sampled then takes effect when it completes
+     - the APB side leaves reset. A transfer waiting in its access phase has its read data and
+       ``apb_pslverr`` registered at this edge, and ``apb_pready`` rises after it
+   * - edge 4
+     - the first edge at which a transfer can complete. A read held over the release returns the
+       register's value, as any other read. A write takes effect when it completes
 
 ``rst_n`` alone clears the core: queue, steps, tags, use counts, credits, outstanding reads, the counter
 totals and pending events. The APB registers keep their values, so a block whose CTRL.enable is still

@@ -11,5 +11,6 @@ read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $build_dir/place.def
 
 # The supply grid covers the whole core, so it is left out, and so are the names.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# At 0.42 um a pixel the die is about 800 pixels wide, small enough to commit.
+save_image -resolution 0.42 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} -display_option {Misc/Regions false} [file normalize $build_dir/kvg.png]
