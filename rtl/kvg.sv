@@ -64,6 +64,7 @@ module kvg #(
   logic east_gate_rst_n;
 
   logic        ctrl_enable;
+  logic        apb_enable;
   logic [27:0] ctrl_base;
   logic        core_enable;
   logic        core_busy;
@@ -155,10 +156,15 @@ module kvg #(
   );
 
   // Control
+  // The APB registers reset at a pclk edge, which can come after the core has
+  // left its own reset, so the enable is also cleared by the APB side's reset
+  // synchronizer, whose output falls at once with presetn.
+  assign apb_enable = ctrl_enable & apb_rst_n;
+
   kvg_sync2 enable_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (ctrl_enable),
+    .d     (apb_enable),
     .q     (core_enable)
   );
 

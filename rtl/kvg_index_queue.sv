@@ -61,18 +61,30 @@ module kvg_index_queue (
 
   assign first_macro = read_sequence[0];
 
+  // Each macro's terms are written once, by comparing its number, so that no
+  // net is assigned twice with a variable index and no false loop is read.
   always_comb begin
-    leaving[out_first]  = out_valid[out_first] && window_count != 2'd3;
-    leaving[!out_first] = out_valid[!out_first] && out_valid[out_first] && window_count < 2'd2;
+    for (int m = 0; m < 2; m++) begin
+      if (1'(m) == out_first) begin
+        leaving[m] = out_valid[m] && window_count != 2'd3;
+      end else begin
+        leaving[m] = out_valid[m] && out_valid[out_first] && window_count < 2'd2;
+      end
+    end
     for (int m = 0; m < 2; m++) begin
       can_read[m] = !in_flight[m] && (!out_valid[m] || leaving[m]);
     end
     read_first  = stored != 8'd0 && can_read[first_macro];
     read_second = read_first && stored > 8'd1 && can_read[!first_macro];
-    read_enable[first_macro]  = read_first;
-    read_enable[!first_macro] = read_second;
-    read_addr[first_macro]    = read_sequence[6:1];
-    read_addr[!first_macro]   = read_sequence[6:1] + {5'd0, read_sequence[0]};
+    for (int m = 0; m < 2; m++) begin
+      if (1'(m) == first_macro) begin
+        read_enable[m] = read_first;
+        read_addr[m]   = read_sequence[6:1];
+      end else begin
+        read_enable[m] = read_second;
+        read_addr[m]   = read_sequence[6:1] + {5'd0, read_sequence[0]};
+      end
+    end
   end
 
   assign next_stored = stored + {7'd0, intake_valid} - {7'd0, read_first} - {7'd0, read_second};
@@ -111,8 +123,13 @@ module kvg_index_queue (
   logic [1:0] taken;
 
   always_comb begin
-    taken[out_first]  = window_take != 2'd0;
-    taken[!out_first] = window_take == 2'd2;
+    for (int m = 0; m < 2; m++) begin
+      if (1'(m) == out_first) begin
+        taken[m] = window_take != 2'd0;
+      end else begin
+        taken[m] = window_take == 2'd2;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
