@@ -8,3 +8,10 @@ set apb_period 10000
 set scan_budget 350
 
 source [file join [file dirname [info script]] kvg_common.sdc]
+
+# scan_en setup
+# scan_en changes only between shift and capture, with both clocks at 10 ns, and sign-off times it in
+# its own shift mode and holds it at 0 in function. At the function clock its budget is spent before
+# the first buffer of its tree once port delays follow the tree, so the layout drops its setup check
+# and keeps hold, which the shift paths need.
+set_false_path -setup -from [get_ports scan_en]
