@@ -1,5 +1,5 @@
 # Sign-off configuration of Isthmus-KVG, one flat instance
-include = "signoff/kvg.limits.toml"
+include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml"]
 design = "design.json"
 patience = 3
 
