@@ -13,6 +13,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/sim_checks.mk
 
 BUILD_DIR := build/kvg
 LOG_DIR := $(BUILD_DIR)/logs
@@ -118,13 +119,53 @@ check-floorplan-fails:
 	! python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(LOG_DIR)/check_floorplan_bad.log
 	@echo "floorplan check rejects tests/cases/floorplan_bad.def ($$(tail -1 $(LOG_DIR)/check_floorplan_bad.log))" | sed 's/ passed, / accepted, /; s/ failed)/ rejected)/'
 
+# Scan shift and reset checks
+SIMCHK_DIR := build/simchk
+SCAN_NETLIST = $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.v)
+
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails
+
+# Every chain of the latest netlist must give its pattern back after exactly its length.
+scan-shift: $(BUILD_DIR)/place.v
+	@mkdir -p $(SIMCHK_DIR)
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SCAN_NETLIST) --chains $(BUILD_DIR)/scan_chains.txt --work $(SIMCHK_DIR)/scan 2>&1 | tee $(SIMCHK_DIR)/scan_shift.log
+
+# The scan check must reject the placed netlist with one flop cut out of chain 5.
+scan-shift-fails: $(BUILD_DIR)/place.v
+	@mkdir -p $(SIMCHK_DIR)
+	python3 tests/break_scan_chain.py $(BUILD_DIR)/place.v $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains.txt --chain 5
+	! SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SIMCHK_DIR)/scan_broken > $(SIMCHK_DIR)/scan_shift_broken.log 2>&1
+	grep -q '^chain 5 FAIL: length' $(SIMCHK_DIR)/scan_shift_broken.log
+	grep -qx '15 passed, 1 failed' $(SIMCHK_DIR)/scan_shift_broken.log
+	@echo "scan shift check rejects the cut chain 5 ($$(tail -1 $(SIMCHK_DIR)/scan_shift_broken.log))"
+
+# After both resets, every control output of the RTL must be known and at its reset value.
+reset-x:
+	@mkdir -p $(SIMCHK_DIR)
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_x.py --work $(SIMCHK_DIR)/reset 2>&1 | tee $(SIMCHK_DIR)/reset_x.log
+
+# The same check on the synthesized netlist.
+reset-x-synth: $(BUILD_DIR)/synth.v
+	@mkdir -p $(SIMCHK_DIR)
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/reset_x.py --netlist $(BUILD_DIR)/synth.v --work $(SIMCHK_DIR)/reset_synth 2>&1 | tee $(SIMCHK_DIR)/reset_x_synth.log
+
+# The reset check must reject the RTL with the reset of CTRL.enable dropped.
+reset-x-fails:
+	@mkdir -p $(SIMCHK_DIR)
+	python3 tests/drop_reset.py $(SIMCHK_DIR)/reset_bad/kvg_apb_regs.sv
+	! SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_x.py --replace rtl/kvg_apb_regs.sv=$(SIMCHK_DIR)/reset_bad/kvg_apb_regs.sv --work $(SIMCHK_DIR)/reset_bad > $(SIMCHK_DIR)/reset_x_bad.log 2>&1
+	grep -q '^core_first idx_ready FAIL' $(SIMCHK_DIR)/reset_x_bad.log
+	grep -q '^apb_first idx_ready FAIL' $(SIMCHK_DIR)/reset_x_bad.log
+	grep -Eqx '[0-9]+ passed, [1-9][0-9]* failed' $(SIMCHK_DIR)/reset_x_bad.log
+	@echo "reset check rejects the dropped reset of CTRL.enable ($$(tail -1 $(SIMCHK_DIR)/reset_x_bad.log))"
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j 8
 
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-TEST_STEPS := function check-floorplan-fails place check-floorplan equiv early
+TEST_STEPS := function reset-x reset-x-fails check-floorplan-fails place check-floorplan scan-shift scan-shift-fails reset-x-synth equiv early
 
 test: $(TEST_STEPS)
 
