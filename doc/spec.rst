@@ -81,7 +81,7 @@ Look-ahead and slot table
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each cycle the look-ahead takes the next ``LOOKAHEAD`` indices of the window in step and lane order.
-``LOOKAHEAD`` is a parameter of the top, planned at 4 and allowed from 2 to 6. Lanes holding 16'hFFFF
+``LOOKAHEAD`` is a parameter of the top, allowed from 2 to 6 and set to 6. Lanes holding 16'hFFFF
 count towards the ``LOOKAHEAD`` indices and resolve at once as "no job". Every other index is compared
 with the 16 slot tags, with the other indices of the same cycle and with the lanes of its own step
 that were resolved in earlier cycles. A tag matches only while it is valid and not marked.
@@ -537,8 +537,21 @@ The datapath flip-flops are the AXI input register and fill station (2 x 512), t
 (16 x 128) and, for each of the four ports, the crossbar register, station and output register
 (3 x 4 x 512). The crossbar is a 4-to-1 choice for each of 2,048 output bits. At about 0.36 um2 per
 scan flip-flop, the flip-flops alone are about 3,800 um2 and all cells about 6,000 to 7,000 um2.
-``LOOKAHEAD`` moves about 800 cells per step and is set after the first synthesis to come nearest the
-customer's 50,000 cells as placed.
+``LOOKAHEAD`` is set to 6, the value whose placed cell count comes nearest the customer's 50,000
+cells. Placed at the slow corner with ideal clocks on one flow, the three values gave:
+
+.. table:: Placed size by ``LOOKAHEAD`` (run records, LOOKAHEAD trial)
+
+   ==============  ============  ====================  ===========  =================
+   ``LOOKAHEAD``   cells placed  standard-cell area    utilization  worst setup slack
+   ==============  ============  ====================  ===========  =================
+   2               43,623        6,968 um2             55.5%        +75.5 ps
+   4               45,360        7,132 um2             55.8%        +56.9 ps
+   6               47,683        7,400 um2             56.3%        +43.9 ps
+   ==============  ============  ====================  ===========  =================
+
+Each step of two in ``LOOKAHEAD`` adds 1,700 to 2,300 placed cells, most of them in the tag and lane
+compares.
 
 Sixteen slots are enough for the full rate while the memory's latency stays below about 950 cycles
 (790 ns). At one tile every 64 cycles, a slot is held for about 2 cycles before its AR, the memory

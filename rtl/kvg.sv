@@ -5,7 +5,7 @@
 // the beat reaches its ports six clock edges after the grant.
 
 module kvg #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@
 // release still gets its response registered first.
 
 module kvg_apb_regs #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic        pclk,
   input  logic        rst_n,

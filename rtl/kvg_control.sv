@@ -5,7 +5,7 @@
 // the datapath turns into port beats.
 
 module kvg_control #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,7 +1,7 @@
 // Event pulses and running totals for the register side
 
 module kvg_event_collect #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // the step register this cycle (step FIFO full, or one step already left).
 
 module kvg_lookahead #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -6,7 +6,7 @@
 // previous allocation.
 
 module kvg_slot_table #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
