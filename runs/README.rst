@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is setup at the slow corner and hold
+at the fast one, in ps; before the clock tree it is on ideal clocks and placement estimates. Cells
+count every placed instance but the 18 macros and the fill. The record of each run is the file named
+in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 10 8 8 8 9 6 9 8
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - Channel trial (``channel_trial.rst``)
+     - 5fe421e
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 0 at 3.0, 4.3, 6.0 um
+     - n/a
+     - 7,247
+     - 47,103
+   * - Grid estimate (``grid_ir_estimate.rst``)
+     - 5fe421e
+     - placement, static IR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,247
+     - 47,103
+   * - First placement (``first_placement.rst``)
+     - 5fe421e
+     - placement
+     - +16.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,210
+     - 46,555
+   * - Placement, control RTL in (``first_placement.rst``)
+     - aa4e9b5
+     - placement
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,260
+     - 46,616
+   * - LOOKAHEAD 2 (``lookahead_trial.rst``)
+     - c17aa24
+     - placement
+     - +75.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,968
+     - 43,623
+   * - LOOKAHEAD 4 (``lookahead_trial.rst``)
+     - c17aa24
+     - placement
+     - +56.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,132
+     - 45,360
+   * - LOOKAHEAD 6 (``lookahead_trial.rst``)
+     - 8418f3f
+     - placement
+     - +43.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,400
+     - 47,683
