@@ -268,11 +268,26 @@ Model checking
 The slot protocol is model-checked in Murphi at the smallest size at which requests collide. The
 model ``slot_protocol`` covers the messages between look-ahead, slot table, AXI, read grants and job
 completion, in which a message that a state does not expect is an error. The model ``scheduler``
-follows the scheduler pipeline cycle by cycle with all its tables, at ``LOOKAHEAD`` 2 and 4. Both
-check ownership (no slot is reallocated while in use or before its burst is done, and a beat is
-written only into the slot at the head of the slot FIFO), data, order and freedom from deadlock. The
-models' notes give their sizes, what they leave out and their results, and each counterexample they
-find becomes a testbench case and a rule in this section. ``make model`` runs them.
+follows the scheduler pipeline cycle by cycle with all its tables, at ``LOOKAHEAD`` 2 and 4. Its
+window holds one index word, so 4 is the widest look-ahead it can tell apart, and the chosen value 6
+behaves there as 4 does. Both check ownership (no slot is reallocated while in use or before its
+burst is done, and a beat is written only into the slot at the head of the slot FIFO), data, order
+and freedom from deadlock. The models' notes give their sizes, what they leave out and their
+results. ``make model`` runs them.
+
+Neither model found a fault in these rules. Writing them settled the following points, which the
+design follows:
+
+- Out of reset every slot counts as burst done, so an empty slot is free.
+- A slot counts as hit in a cycle when any index that the look-ahead sees in that cycle matches its
+  tag, whether or not that lane resolves. Counting only resolved lanes would make resolution depend
+  on itself.
+- A complete step that finds the step FIFO full waits in the step register. Retiring a step does not
+  make room for a new entry in the same cycle.
+- An R beat is looked up in the slot FIFO as it stood before the edge at which the beat is accepted.
+  A beat that arrives in the same cycle as the first AR handshake after the slot FIFO was empty is
+  therefore a stray beat, dropped and flagged, and its RLAST does nothing. A first model that let
+  such a beat open the new burst closed that burst one beat early.
 
 
 Memories
