@@ -7,8 +7,10 @@ and the design's own hazards. The first review found R1 to R11. A second review 
 found the six cases S1 to S6. Every fix below is part of the specification and the interface
 specification.
 
-A test or run marked "planned" does not exist yet. Testbench runs are named by their ``+test=``
-value. The Murphi models are ``slot_protocol`` and ``scheduler``.
+Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
+``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
+their notes give, and each catches its seeded fault. The layout runs are recorded in runs/. A part
+marked "open" has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - A step register holds each lane's slot and each job's mask, new indices are also compared
        with the resolved lanes of their own step, and each (step, slot) pair adds one use
      - ``sharing`` (A,A,A,A and X,Y,X,Y over more than 16 tiles), ``scheduler`` at ``LOOKAHEAD`` 2
-       and 4. Planned
+       and 4, and the seeded double count
    * - R2
      - With whole slots in one bank, a fill closes that bank for 64 cycles. In the multicast stream
        A,B,C,A,D,E the fill of E lands in A's bank and all four ports idle for 64 cycles while three
@@ -37,7 +39,6 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - Beats are striped over the banks, so the fill and every reader move one bank per cycle and a
        job can follow its own fill two beats behind
      - ``workload`` (``tile_interval_cycles``, ``port_rate_beats_per_cycle``), ``fill_conflict``.
-       Planned
    * - R3
      - The testbench sees only the ports, so the six-cycle latency and the one-cycle recycle had no
        observable start event and could not be measured
@@ -45,7 +46,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - The interface states the offsets (R beat to grant, grant to port, allocation to ARVALID), and
        each figure is defined from port events
      - ``workload`` (``portN_latency_cycles``, spread 0), ``recycle`` (``slot_recycle_cycles``).
-       Planned. The RTL assertion of the six-edge depth is in place
+       The RTL assertion of the six-edge depth holds in every run
    * - R4
      - At ``LOOKAHEAD`` 6 starting from lane 3 of word w, the look-ahead needs words w, w+1 and w+2,
        and w and w+2 sit in the same single-read macro. The loop from macro output through the
@@ -53,8 +54,8 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - high
      - Registered macro outputs refill a three-word window of flip-flops, and the macro addresses
        depend only on the window's fill and the queue pointers
-     - placement run (window and look-ahead paths), ``random`` and ``sharing`` (windows that
-       straddle words). Planned
+     - placement runs (window and look-ahead paths meet), ``random`` and ``sharing`` (windows that
+       straddle words)
    * - R5
      - Clearing the enable, writing a new base and setting the enable takes about 72 cycles, while 128
        queued steps take over 8,000 to drain. Capturing the base on the enable's rise fetched the old
@@ -63,7 +64,6 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - The core enters the enabled state only when the enable is 1 and it is idle, and captures the
        base and clears the tags then
      - ``reenable`` (enable cleared, base written and enable set within 100 cycles in mid-traffic).
-       Planned
    * - R6
      - With the slot FIFO advancing on RLAST, RLAST on beat 41 left beats 42 to 63 unfilled and the
        jobs waiting for ever. Advancing by count shifted every later burst into the wrong slot. A
@@ -72,7 +72,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - The FIFO advances on RLAST only. An early RLAST marks the tile and counts it filled, a 64th
        beat without RLAST marks it and later beats are dropped until RLAST, and a stray beat is
        dropped and flagged
-     - ``axi_errors`` (each of the three), ``slot_protocol``. Planned
+     - ``axi_errors`` (each of the three), ``slot_protocol``
    * - R7
      - A registered ``idx_ready`` stayed high at the edge where ``rst_n`` fell, so a word handed over
        then was lost. Credits sent in the synchronizer's cycles after release were ignored, which can
@@ -83,7 +83,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
        the third edge and the interface says nothing earlier is taken, ``apb_pready`` is low during
        ``presetn``, and the sequencer, router and arrays share ``rst_n``
      - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic, and words, credits and APB
-       accesses in each of the first four cycles after release). Planned
+       accesses in each of the first four cycles after release)
    * - R8
      - Status and the error index lived in the core and crossed as levels. After ``presetn`` the
        status read the old error again, a second error was invisible, and the 16-bit index could be
@@ -93,7 +93,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
        held data and are cleared by writing one. The counters are core totals whose copies
        ``presetn`` clears
      - ``apb_reset`` and ``axi_errors`` (an error, ``presetn`` alone, a status read, a clear and a
-       second error). Planned
+       second error)
    * - R9
      - At sign-off's power (the macros' Liberty power plus 4.5 and 1.5 mW each, about 212 mW, 4.1
        W/mm2) and with each rail's bumps 50 um apart, the kit's measured case scales to a drop of 3.3
@@ -102,8 +102,8 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - Each macro is clocked only when accessed, bumps are taken as 16 um pads on a 40 um grid with
        the sources under the pads, an M8 and M9 mesh of at least 40% cover over via arrays, and the
        17.5 mV is split between mesh, vias, M5 and rails
-     - IR analysis of the first floorplan with estimated power, then sign-off's drop from the first
-       full pass. Planned
+     - IR analysis of the first floorplan with estimated power (9.0 mV on VDD and 11.2 mV on VSS,
+       against 17.5 mV). Sign-off's drop from the first full pass is open
    * - R10
      - 16 macros, eight 6 um channels and a 10 um column need 325.5 um against the planned 322 um
        core, and with any core margin a 2:1 core gives a die of about 1.98:1
@@ -111,7 +111,8 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - The die is 2:1, the core area comes from 56% utilization, the row must fit across the core,
        and the channel width comes from a global-route trial before the outline is fixed at RTL freeze.
        The port 2 and 3 registers may sit at the strips' east ends
-     - global-route trial of the channel widths, placement run, the ``die_aspect`` goal. Planned
+     - global-route trial of the channel widths (3.0, 4.3 and 6.0 um all route, 4.3 um taken),
+       placement runs (die 334.80 x 167.40 um, 56.3%), the ``die_aspect`` goal
    * - R11
      - The limit of 100,000 cells passes a synthesized netlist of up to 150,000 cells, twice the
        customer's 50,000 as placed
@@ -119,13 +120,14 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - None. The limit is a ceiling at twice the estimate, because synthesis settings alone move the
        count by half. The count as placed is reported at each synthesis and placement, and
        ``LOOKAHEAD`` is set to come nearest 50,000
-     - cell counts in the run records from the first synthesis. Planned
+     - cell counts in the run records from the first synthesis, and the ``LOOKAHEAD`` trial (47,683
+       cells placed at 6)
    * - S1
      - A word with all four lanes 16'hFFFF has no job, so a step made from it would enter the step FIFO
        and never have a last grant. It would block the FIFO's head and stop every port
      - high
      - Such a word is discarded when it is resolved and never enters the step FIFO
-     - ``sharing`` (single words and runs of them), ``scheduler``. Planned
+     - ``sharing`` (single words and runs of them), ``scheduler``
    * - S2
      - An array whose reset is released a few cycles before the block's sends its first credit while
        the block is still in reset. The credit is lost, and an array with one or two buffers can stall
@@ -134,7 +136,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - Arrays send their first credit no earlier than 16 cycles after their own reset release
        (integration rule)
      - ``core_reset`` (array resets released up to 3 cycles apart from the block's, first credit 16
-       cycles after). Planned
+       cycles after)
    * - S3
      - With beat i of slot s in bank (s+i) mod 4, the bank of beat 0 depends on the slot. At every
        tile boundary the fill and each reader jump to a new phase and can meet again, so a port that
@@ -143,7 +145,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - medium
      - Beat i of every slot is stored in bank i mod 4, so the fill and all readers keep their phase
        across tiles. Every last beat is then in bank 3, and at most one job finishes per cycle
-     - ``fill_conflict`` (each port's rate while fills run), ``workload``. Planned
+     - ``fill_conflict`` (each port's rate while fills run), ``workload``
    * - S4
      - A 64th beat without RLAST counts the tile filled, its jobs finish and its use count reaches
        zero. The slot was then free and could be reallocated while the rest of the old burst was still
@@ -151,7 +153,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - high
      - A slot is free only when its use count is zero and its burst is done (RLAST accepted)
      - ``axi_errors`` (64 beats without RLAST, then a late RLAST, with a miss waiting for the slot),
-       ``slot_protocol`` with the seeded bug. Planned
+       ``slot_protocol`` with the seeded bug
    * - S5
      - Software rewrites a tile in memory while a valid copy is resident. The next step that names it
        hits the old copy, which is delivered without any error
@@ -159,7 +161,7 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
      - None in hardware, because the block cannot see memory writes. Software must clear the enable,
        wait for STATUS.busy to read 0 and set the enable again before the index is sent again, which
        clears every tag (integration notes, section Software)
-     - ``reenable`` (without the sequence the old copy may arrive, with it the new one). Planned
+     - ``reenable`` (without the sequence the old copy may arrive, with it the new one)
    * - S6
      - With a toggle handshake, a reset of one side alone leaves the two toggles different. The other
        side then sees an event that never happened, with stale or zero data
@@ -168,4 +170,4 @@ value. The Murphi models are ``slot_protocol`` and ``scheduler``.
        reset, and the data held by the core until acknowledged. ``rst_n`` never creates an event, and
        an event already reported can be reported again after ``presetn``, as the interface states
      - ``core_reset`` and ``apb_reset`` (exactly one error, then each reset alone, and no false
-       event). Planned
+       event)
