@@ -24,9 +24,9 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl
 
-.PHONY: all synth floorplan pdn place equiv early check-floorplan check-floorplan-fails function model test picture power-sources print-test-steps clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-floorplan-fails function model test picture power-sources print-test-steps clean FORCE
 
-all: place
+all: gds
 
 # Input records
 # $(call inputs,STAGE,FILES,WORDS) writes the sums of FILES and the WORDS (tool version, command).
@@ -76,6 +76,29 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
 
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 	$(call layout,$*)
+
+# Clock tree, routing and GDS
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
+	$(call inputs,cts,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/cts.odb FORCE
+	$(call inputs,route,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/route.odb
+	test -s $@
+
+# The GDS merge runs in KLayout, an open tool.
+$(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.def FORCE
+	$(call inputs,gds,$(BUILD_DIR)/final.def flow/gds.py,$(shell klayout -v))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) klayout -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log
+	test -s $@
 
 # Equivalence
 # The synthesized and the placed netlist are each proved against the RTL, with scan_en held at 0.
@@ -161,6 +184,12 @@ reset-x-fails:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j 8
+
+# Whole sign-off: the command on the routed layout, then our own checks of what it does not judge
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
+	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan
+	cat $(BUILD_DIR)/reports/clock_*.rpt
 
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

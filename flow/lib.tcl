@@ -222,3 +222,111 @@ proc kvg_pin_edge {bterm} {
   }
   return $edge
 }
+
+# Two-corner sessions
+# After the clock tree, setup and hold are repaired at the slow and the fast
+# corner in one session, so both corners are named before any Liberty is read.
+set timing_corners {slow fast}
+
+proc kvg_read_corners {} {
+  global timing_corners
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach file [kvg_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc kvg_open_corners {stage} {
+  global build_dir
+  kvg_read_corners
+  kvg_read_lefs
+  read_db $build_dir/$stage.odb
+  kvg_read_sdc
+  kvg_set_rc
+}
+
+# Clock arrivals
+# Instance names hold brackets, which the timer's patterns read as
+# character classes, so they are escaped.
+proc kvg_sta_pin {inst_name pin_name} {
+  return [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $inst_name]/$pin_name]
+}
+
+proc kvg_sta_net {net} {
+  return [get_nets [string map {[ \\[ ] \\] * \\* ? \\?} [$net getName]]]
+}
+
+# The arrival of the rising clock edge at a pin, midway between the early and
+# the late path, at one corner.
+proc kvg_clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc kvg_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# The registers that launch into a macro's inputs and those that capture its
+# outputs, found through up to six levels of logic.
+proc kvg_macro_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      continue
+    }
+    set forward [$iterm isOutputSignal]
+    set nets [list $net]
+    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          if {$forward == [$other isOutputSignal]} {
+            continue
+          }
+          set cell [$other getInst]
+          if {$cell eq $macro || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          if {[kvg_is_register $cell]} {
+            dict set found [$cell getName] 1
+            continue
+          }
+          foreach pin [$cell getITerms] {
+            if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && $forward == [$pin isOutputSignal]} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
+  return [dict keys $found]
+}
+
+# How far a macro's clock pins lead the mean of its own registers, at a corner.
+proc kvg_macro_lead {macro registers corner} {
+  set name [$macro getName]
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [kvg_clock_arrival [kvg_sta_pin $register CLK] $corner]}]
+  }
+  set reference [expr {$total / [llength $registers]}]
+  set leads {}
+  foreach mterm [[$macro getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {clk wclk rclk}} {
+      lappend leads [expr {$reference - [kvg_clock_arrival [kvg_sta_pin $name [$mterm getName]] $corner]}]
+    }
+  }
+  return [tcl::mathfunc::min {*}$leads]
+}

@@ -1,0 +1,49 @@
+Scan enable after the clock tree
+================================
+
+The layout constraints leave ``scan_en`` free, so that placement and repair also
+see the shift paths and mend their hold at the function clocks. They time it as
+an input of ``clk`` with the 350 ps budget of the scan ports. Before the tree
+that costs little (placement showed up to 16 ps of setup misses at the SE pins
+of the port bands). Once the tree is built the port budgets count from the mean
+clock arrival, about 340 ps at the slow corner, and ``scan_en`` then reaches
+its loads some 700 ps into the cycle.
+
+The worst case is a flop of the ``pclk`` domain, here on the first tree before
+any repair. Paths from ``clk`` to ``pclk``
+carry a ``set_max_delay -ignore_clock_latency`` of 800 ps, which drops the
+latency of the capture clock but not the reference arrival inside the input
+delay::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: apb.prdata[28]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
+     350.00  715.01 v input external delay
+       3.76 1024.41 v apb.prdata[28]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+     800.00  800.00   max_delay
+             -267.83   slack (VIOLATED)
+
+The same budget also made the clock gates' SE pins miss their gating check by
+up to 217 ps in ``clk``. No repair can close either, since the budget is gone
+before the first buffer of the ``scan_en`` tree.
+
+``scan_en`` changes only between shift and capture, with the shift clocks at
+10 ns, and sign-off times it in its own shift mode and holds it at 0 in
+function. We therefore ran the tree and routing stages with the layout
+constraints plus a setup false path from ``scan_en`` (hold kept), which needs a
+written reason in the layout constraints if it is taken into them::
+
+    set_false_path -setup -from [get_ports scan_en]
+
+===============================  ======================  ==========================
+after the tree, slow corner      layout constraints      with the setup false path
+===============================  ======================  ==========================
+worst setup slack before repair  -269.1 ps               +8.9 ps
+worst setup slack after repair   -106.9 ps               +26.6 ps
+total negative slack             -37,348 ps              0
+buffers added by setup repair    2,328                   239
+hold buffers                     2,409                   2,077
+===============================  ======================  ==========================
+
+Both columns were run on the same placed database with the same tree script.
+The shift mode's own timing of ``scan_en`` was checked by the sign-off timing
+group on the routed layout, not here.
