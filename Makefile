@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl
 
-.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-floorplan-fails function model test picture power-sources print-test-steps clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture power-sources print-test-steps clean FORCE
 
 all: gds
 
@@ -131,10 +131,13 @@ $(EQUIV_DIR)/%.pass: $(EQUIV_DIR)/%.inputs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early -j 8
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early -j 8
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	python3 flow/check_floorplan.py $(BUILD_DIR)/place.def
+
+check-routed: $(BUILD_DIR)/final.def
+	python3 flow/check_floorplan.py --routed $(BUILD_DIR)/final.def
 
 # The floorplan check must reject a layout that breaks its targets.
 check-floorplan-fails:
@@ -187,8 +190,8 @@ function:
 
 # Whole sign-off: the command on the routed layout, then our own checks of what it does not judge
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
-	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
+	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed
 	cat $(BUILD_DIR)/reports/clock_*.rpt
 
 # The test command of continuous integration

@@ -232,6 +232,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--no-chains", action="store_true", help="skip tracing the scan chains (before stitching)")
+    parser.add_argument("--routed", action="store_true", help="a filled layout: utilization is taken at placement only")
     args = parser.parse_args()
 
     check = Checker()
@@ -257,8 +258,18 @@ def main():
     check.report(1.995 <= aspect <= 2.005, "die_aspect", "die %.3f x %.3f um, width over height %.4f (1.995 to 2.005)"
                  % (width, height, aspect))
 
+    # SLVT share of the cells, fill, decap and taps aside
+    logic = [c for c in components if classes.get(c[1]) != "BLOCK"
+             and not re.match(r"(FILLER|DECAP|TAPCELL)", c[1])]
+    slvt = [c for c in logic if c[1].endswith("_ASAP7_75t_SL")]
+    share = len(slvt) / len(logic) if logic else 1.0
+    check.report(bool(logic) and share <= 0.25, "slvt_share", "%d of %d cells are SLVT, %.1f%% (at most 25%%)"
+                 % (len(slvt), len(logic), 100 * share))
+
     # utilization
-    if design["rows"]:
+    if args.routed:
+        print("note utilization: taken at placement only, since fill counts as cells in a routed layout")
+    elif design["rows"]:
         core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
                 max(r[0] + r[2] * r[4] for r in design["rows"]), max(r[1] + r[3] * float(settings["row_height"]) for r in design["rows"])]
         core_area = (core[2] - core[0]) * (core[3] - core[1])

@@ -25,6 +25,17 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Port bands
+# The bands only steer the port registers during placement. Later stages
+# legalize around the tree and the hold buffers, and a register pushed a site
+# past its band would then fail the placement check, so the bands end here.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Reports
 set block [ord::get_db_block]
 set cells 0

@@ -3,10 +3,14 @@ include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# make passes its build folder here
+[vars]
+build_dir = "build/kvg"
+
 [files]
-synth = "build/kvg/synth.v"
-def = "build/kvg/final.def"
-gds = "build/kvg/final.gds"
+synth = "$build_dir/synth.v"
+def = "$build_dir/final.def"
+gds = "$build_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -84,3 +88,20 @@ reason = "held copies, loaded before the acknowledge rises"
 scheme = "qualified"
 from = ["apb.base"]
 reason = "BASE is stable while the enable is 1 and is sampled only after the synchronized enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "the APB reset synchronizer also clears the enable ahead of its synchronizer, so the core sees the enable fall at once with presetn"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]", "m_axi_araddr[9]", "m_axi_araddr[10]", "m_axi_araddr[11]"]
+reason = "every read fetches a whole 4 KB tile, so address bits 11 to 0 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are 32-bit words, so the byte address bits are ignored, and no register has a writable bit above 27"
