@@ -70,14 +70,16 @@ estimate_parasitics -placement
 # The tree balances each macro against the registers, so while a macro leads
 # too little its clock gate is fed from one level further up the tree, through
 # a buffer that stands at the driver of that level. The buffer keeps the long
-# wire to the gate off the tree, which would else slow the registers beside it.
+# wire to the gate off the tree, which would else slow the registers beside it,
+# and is as strong as the tree's own, so that the gate sees a sharp edge.
 # Where a step gave too much, a buffer goes in just ahead of the gate. Each
 # round is measured on new estimates at the slow corner, and the fast corner
 # follows (about 35 ps), which the clock report records.
 set macro_lead 60.0
 set lead_short 10.0
 set lead_excess 15.0
-set lead_buffer BUFx4_ASAP7_75t_L
+set lead_tap_buffer BUFx12_ASAP7_75t_L
+set lead_trim_buffer BUFx4_ASAP7_75t_L
 
 proc kvg_clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -131,7 +133,7 @@ proc kvg_lead_head {macro pin_name} {
 }
 
 proc kvg_lead_round {macro} {
-  global macro_lead lead_short lead_excess lead_buffer
+  global macro_lead lead_short lead_excess lead_tap_buffer lead_trim_buffer
   set registers [kvg_macro_registers $macro]
   if {![llength $registers]} {
     error "no register drives or takes the pins of [$macro getName]"
@@ -159,7 +161,7 @@ proc kvg_lead_round {macro} {
           continue
         }
         set name lead_tap_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
-        insert_buffer -buffer_cell $lead_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
+        insert_buffer -buffer_cell $lead_tap_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
           -location [kvg_location [$driver getInst]]
         set head [kvg_lead_head $macro [$mterm getName]]
         set input [kvg_cell_input $head]
@@ -188,7 +190,7 @@ proc kvg_lead_round {macro} {
     } elseif {$lead > $target + $lead_excess} {
       set name lead_trim_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
       set ahead [$head getName]
-      insert_buffer -buffer_cell $lead_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
+      insert_buffer -buffer_cell $lead_trim_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
         -location [kvg_location $head]
       puts [format "macro lead: %s/%s leads by %.1f ps, a buffer goes in ahead of %s" \
         [$macro getName] [$mterm getName] $lead $ahead]

@@ -40,46 +40,49 @@ We tried three ways of getting it.
   to 74 ps, but the long wire from the upper level to the gate loaded the tree
   there, and the register spread at the slow corner grew from 15 to 40 ps (62
   ps once the port buffers came in).
-* The same rounds, with the gate fed from the upper level through a BUFx4 that
+* The same rounds, with the gate fed from the upper level through a buffer that
   stands at the driver of that level, so the long wire hangs on that buffer and
   not on the tree. This is the flow now: one such buffer for each of the 20
-  macro clock pins, and trim buffers where a step overshoots. The rounds end
-  by themselves, after seven on the final run.
+  macro clock pins, and BUFx4 trim buffers where a step overshoots. The rounds
+  end by themselves, after six on the final run. With BUFx4 as the feeding
+  buffer the clock gates of the queue macros saw edges of up to 202 ps at the
+  slow corner on the routed layout (132 ps at the slot macros), so it is now a
+  BUFx12 like the tree's own, which brings the worst to 82 ps.
 
 ==================================  ===============  =================  =========================
 after the tree and repair           plain tree       gate moved up      gate fed through a buffer
 ==================================  ===============  =================  =========================
-macro lead, slow corner             -5 to +3 ps      50 to 74 ps        53 to 74 ps
-macro lead, fast corner             -5 to +5 ps      28 to 43 ps        24 to 45 ps
-register clock spread, slow / fast  10.9 / 15.5 ps   39.7 / 34.5 ps     21.9 / 21.7 ps
-hold buffers                        2,520            2,342              2,085
-worst setup slack, slow             +46.5 ps         +35.8 ps           +36.2 ps
-worst hold slack, fast              +5.1 ps          +5.0 ps            +5.3 ps
+macro lead, slow corner             -5 to +3 ps      50 to 74 ps        50 to 73 ps
+macro lead, fast corner             -5 to +5 ps      28 to 43 ps        26 to 43 ps
+register clock spread, slow / fast  10.9 / 15.5 ps   39.7 / 34.5 ps     25.6 / 23.8 ps
+hold buffers                        2,520            2,342              2,166
+worst setup slack, slow             +46.5 ps         +35.8 ps           +34.3 ps
+worst hold slack, fast              +5.1 ps          +5.0 ps            +5.6 ps
 ==================================  ===============  =================  =========================
 
 The middle column was run before the port buffers were added, the other two
 with all 653 of them, all on the same placed database. Slacks are on placement
 estimates with propagated clocks, after the constraints were read again with
 the tree marked as built and after setup and hold repair at both corners. The
-lead saves about 430 hold buffers against the plain tree. The worst setup
-slack comes out 10 ps lower, which was not traced to a path.
+lead saves about 350 hold buffers against the plain tree. The worst setup
+slack comes out 12 ps lower, which was not traced to a path.
 
-The rounds aim at the slow corner alone, and the fast corner follows at 24 to
-45 ps around its 35 ps. A tree level and a trim buffer are each worth about
-20 to 40 ps at the slow corner, so single macros stand up to 14 ps off the
+The rounds aim at the slow corner alone, and the fast corner follows at 26 to
+43 ps around its 35 ps. A tree level and a trim buffer are each worth about
+20 to 40 ps at the slow corner, so single macros stand up to 13 ps off the
 target after the rounds.
 
 On the routed and extracted layout the clock report gives::
 
-    clock slow clk: insertion 245.0 to 393.6 ps at all clock pins, setup skew 200.7 ps, hold skew -130.9 ps
-    registers slow clk: 11590 clock pins, 329.6 to 368.2 ps, mean 349.3 ps, spread 38.6 ps
-    registers fast clk: 11590 clock pins, 195.6 to 221.8 ps, mean 209.4 ps, spread 26.1 ps
+    clock slow clk: insertion 249.3 to 393.9 ps at all clock pins, setup skew 187.5 ps, hold skew -131.5 ps
+    registers slow clk: 11590 clock pins, 332.8 to 368.4 ps, mean 348.4 ps, spread 35.6 ps
+    registers fast clk: 11590 clock pins, 196.8 to 220.2 ps, mean 207.7 ps, spread 23.4 ps
 
 The timer's own skew counts the clock gates' pins, which the tree taps early
 on purpose, so the spread over the register clock pins alone is the figure to
-read. It grows by about 17 ps at the slow corner from the estimates to the
-routed wires. The macro leads on the extracted layout are 55.8 to 82.0 ps at
-the slow corner and 32.2 to 51.1 ps at the fast one.
+read. It grows by 10 ps at the slow corner from the estimates to the routed
+wires. The macro leads on the extracted layout are 47.4 to 82.4 ps at the slow
+corner and 27.6 to 49.2 ps at the fast one.
 
 What was not run: no tree was tried with other buffer lists or skew bounds, and
 the macro figures rest on the typical-only SRAM view with its 10% derate, so

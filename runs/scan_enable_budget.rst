@@ -10,10 +10,9 @@ clock arrival, about 340 ps at the slow corner, and ``scan_en`` then reaches
 its loads some 700 ps into the cycle.
 
 The worst case is a flop of the ``pclk`` domain, here on the first tree before
-any repair. Paths from ``clk`` to ``pclk``
-carry a ``set_max_delay -ignore_clock_latency`` of 800 ps, which drops the
-latency of the capture clock but not the reference arrival inside the input
-delay::
+any repair. Paths from ``clk`` to ``pclk`` carry a ``set_max_delay
+-ignore_clock_latency`` of 800 ps, which drops the latency of the capture clock
+but not the reference arrival inside the input delay::
 
     Startpoint: scan_en (input port clocked by clk)
     Endpoint: apb.prdata[28]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
@@ -28,22 +27,23 @@ before the first buffer of the ``scan_en`` tree.
 
 ``scan_en`` changes only between shift and capture, with the shift clocks at
 10 ns, and sign-off times it in its own shift mode and holds it at 0 in
-function. We therefore ran the tree and routing stages with the layout
-constraints plus a setup false path from ``scan_en`` (hold kept), which needs a
-written reason in the layout constraints if it is taken into them::
+function. The layout constraints therefore drop its setup check and keep its
+hold, with that reason written above the line::
 
     set_false_path -setup -from [get_ports scan_en]
 
 ===============================  ======================  ==========================
-after the tree, slow corner      layout constraints      with the setup false path
+after the tree, slow corner      without the false path  with the false path
 ===============================  ======================  ==========================
-worst setup slack before repair  -269.1 ps               +8.9 ps
-worst setup slack after repair   -106.9 ps               +26.6 ps
-total negative slack             -37,348 ps              0
-buffers added by setup repair    2,328                   239
-hold buffers                     2,409                   2,077
+worst setup slack before repair  -250.7 ps               +11.1 ps
+worst setup slack after repair   -91.6 ps                +34.3 ps
+total negative slack             -31,962 ps              0
+buffers added by setup repair    1,144                   300
+hold buffers                     2,338                   2,166
 ===============================  ======================  ==========================
 
-Both columns were run on the same placed database with the same tree script.
-The shift mode's own timing of ``scan_en`` was checked by the sign-off timing
-group on the routed layout, not here.
+Both columns were run on the same placed database with the same tree script,
+the left one with a copy of the layout constraints that lacks the false path.
+The shift mode's own timing of ``scan_en`` is judged by the sign-off timing
+group on the routed layout, where setup in shift has 206 ps of slack at the
+slow corner.
