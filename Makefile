@@ -100,6 +100,50 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	BUILD_DIR=$(BUILD_DIR) klayout -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log
 	test -s $@
 
+# Hand-off views
+# Each corner's Liberty view is written in a session of its own, together with
+# that corner's SPEF. The slow session also writes the abstract, the constraints
+# and the copies of the routed netlist and GDS. The SPEF files are left out of
+# the prerequisites, since they are written before the Liberty views, and the
+# read-back check covers them.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kvg.lef kvg.sdc kvg.v kvg.gds $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).lib))
+
+.PHONY: handoff handoff-check-fails
+
+handoff: $(HANDOFF_DIR)/views.checked
+
+$(BUILD_DIR)/handoff_%.inputs: $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.gds FORCE
+	$(call inputs,handoff_$*,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(CONSTRAINTS) $(FLOW_COMMON) flow/handoff.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(HANDOFF_DIR)/kvg_%.lib: $(BUILD_DIR)/handoff_%.inputs
+	rm -f $(HANDOFF_DIR)/kvg_$*.lib $(HANDOFF_DIR)/kvg_$*.spef
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
+	test -s $(HANDOFF_DIR)/kvg_$*.lib && test -s $(HANDOFF_DIR)/kvg_$*.spef
+
+$(HANDOFF_DIR)/kvg.lef $(HANDOFF_DIR)/kvg.sdc $(HANDOFF_DIR)/kvg.v $(HANDOFF_DIR)/kvg.gds: $(HANDOFF_DIR)/kvg_slow.lib
+	test -s $@
+
+# Every view must exist and be non-empty, and the LEF and each Liberty view must
+# parse in a fresh session and list the same pins.
+$(HANDOFF_DIR)/views.checked: $(HANDOFF_VIEWS) flow/handoff.tcl
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check.log
+	touch $@
+
+# The read-back check must reject a LEF cut in half.
+HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
+
+handoff-check-fails: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_DIR)
+	for view in $(filter-out kvg.lef,$(notdir $(HANDOFF_VIEWS))) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).spef); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$$view; done
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/kvg.lef) / 2 )) $(HANDOFF_DIR)/kvg.lef > $(HANDOFF_BAD_DIR)/kvg.lef
+	! BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_BAD_DIR) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_check_bad.log 2>&1
+	grep -q 'kvg.lef does not parse' $(LOG_DIR)/handoff_check_bad.log
+	@echo "hand-off check rejects the cut kvg.lef"
+
 # Equivalence
 # The synthesized and the placed netlist are each proved against the RTL, with scan_en held at 0.
 EQUIV_DIR := $(BUILD_DIR)/equivalence

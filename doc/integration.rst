@@ -136,28 +136,52 @@ totals, at most 40 ``pclk`` cycles old.
 Hand-off views
 --------------
 
-Make builds every view from a clean checkout into the build folder. None of them is kept in the
-repository.
+``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads the
+LEF and every Liberty view back in a fresh session, where each must parse and list the same 2,807
+signal pins. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block merged with the cells' and macros' layouts
-   * - LEF
-     - the abstract: outline, pins with their layers and positions, obstructions on M1 to M7 and the
-       power pins on M8 and M9
-   * - Liberty
-     - timing views at the slow, typical and fast corners, each written in a session of its own
-   * - Netlist
-     - the routed netlist with the scan chains, and the synthesized netlist
-   * - SPEF
+   * - ``kvg.gds``
+     - the routed block merged with the layouts of the cells and macros
+   * - ``kvg.lef``
+     - the abstract: outline, signal pins with their layers and positions, obstructions, and the
+       VDD and VSS pins
+   * - ``kvg.v``
+     - the routed netlist with the scan chains, without fillers and decaps
+   * - ``kvg.sdc``
+     - the function mode's constraints as the routed block is timed, with propagated clocks and the
+       port delays referred to the built clock tree
+   * - ``kvg_slow.lib``, ``kvg_typical.lib``, ``kvg_fast.lib``
+     - timing models of the block as the cell ``kvg``, one library per corner
+   * - ``kvg_slow.spef``, ``kvg_typical.spef``, ``kvg_fast.spef``
      - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints for the functional and scan shift modes
 
-The macros have typical views only, so every timing figure in the Liberty views that passes through a
-macro is an estimate.
+Each Liberty view takes its standard cells from the kit's library of one corner:
+
+=====================  ==============  ===================
+View                   Cell library    Conditions
+=====================  ==============  ===================
+``kvg_slow.lib``       SS              0.63 V, 100 C
+``kvg_typical.lib``    TT              0.70 V, 25 C
+``kvg_fast.lib``       FF              0.77 V, 0 C
+=====================  ==============  ===================
+
+The SRAM and register file macros have a typical view only, and every corner reads that one. Every
+arc of the slow and fast views whose path runs through a macro is therefore an estimate. Each view
+is written in a session with only its own corner loaded, because with several corners loaded the fast
+view would get the slow clock-to-output delays.
+
+The models are written from a copy of the function constraints without the ``set_driving_cell``
+lines, since a driving cell on ``clk`` would add its delay (about 25 ps) to every arc. The derates of
+the function mode are in force when the models are written. Exceptions that name a ``-to`` point
+(the bounds on the clock crossings) are left out of the models, so a model can be tighter than the
+block. Bits 11 to 0 of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and have no
+arcs. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+
+The views are read back after they are written, but the models have not yet been compared with flat
+timing of the block inside a top.
