@@ -11,7 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # reset gating of the valid outputs, the last flop of a scan chain, the clear
 # pin of the reset synchronizer). Each such port gets a buffer at its pin, and
 # the net between them is kept from repair, which would else take the buffer
-# out again. Ports that meet only buffers and inverters keep their nets.
+# out again. Ports that meet only buffers and inverters keep their nets, which
+# are kept from repair too, so that no later step hangs logic on them.
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,6 +29,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$logic} {
+    set_dont_touch [kvg_sta_net $net]
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
