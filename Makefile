@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl
 
-.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture power-sources print-test-steps clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture picture-routed power-sources print-test-steps clean FORCE
 
 all: gds
 
@@ -248,14 +248,16 @@ test: $(TEST_STEPS)
 model:
 	$(MAKE) -C model
 
-# Picture of the placed design
-picture: $(BUILD_DIR)/kvg.png
+# Pictures of the placed and the routed design
+picture: $(BUILD_DIR)/kvg_place.png
+picture-routed: $(BUILD_DIR)/kvg_final.png
 
-$(BUILD_DIR)/picture.inputs: $(BUILD_DIR)/place.odb FORCE
-	$(call inputs,picture,$(BUILD_DIR)/place.def flow/picture.tcl,picture)
+$(BUILD_DIR)/kvg_place.png: $(BUILD_DIR)/place.def flow/picture.tcl
+	BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_place.log
+	test -s $@
 
-$(BUILD_DIR)/kvg.png: $(BUILD_DIR)/picture.inputs
-	BUILD_DIR=$(BUILD_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+$(BUILD_DIR)/kvg_final.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_final.log
 	test -s $@
 
 clean:

@@ -374,8 +374,9 @@ crossbar registers above each slice, the stations, and the port 0 and 1 output r
 north edge. The south strip holds the AXI input register and the fill station under each slice, the
 scheduler (window, look-ahead, slot table, delivery, arbiter and AR issue) at the centre near the AR
 pins, and the index queue macros at the west end with their pins facing east. The port 2 and 3
-output registers sit at the east end (in the east column or at the ends of the strips), and the APB
-registers at the north-west corner.
+output registers sit at the east end (in the east column or at the ends of the strips). The APB
+registers are left to the placer, which puts them in the south-west beside the scheduler that most of
+their paths reach; their pins stay on the upper part of the west edge, well inside the 4 ns budget.
 
 At 56% the strips are only about a quarter full of cells, because the macros take most of the
 utilization. The room goes to the wide buses, the repair and hold buffers (about five per macro input
@@ -434,7 +435,7 @@ together with their own clock to output, and it gives the read path from the mac
 register the same margin. The fill station and bank address registers stay off SLVT, so their clock
 to output does not eat into the hold margin.
 
-``pclk`` has its own small tree in the north-west, where the APB registers are. The two clocks are
+``pclk`` has its own small tree in the south-west, where the APB registers are. The two clocks are
 asynchronous, and only the synchronizers and the handshake registers join them. In scan shift both
 run at 100 MHz.
 
