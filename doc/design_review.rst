@@ -9,8 +9,8 @@ specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
-their notes give, and each catches its seeded fault. The layout runs are recorded in runs/. A part
-marked "open" has not been run yet.
+their notes give, and each catches its seeded fault. The layout runs, sign-off
+runs included, are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,8 @@ marked "open" has not been run yet.
        the sources under the pads, an M8 and M9 mesh of at least 40% cover over via arrays, and the
        17.5 mV is split between mesh, vias, M5 and rails
      - IR analysis of the first floorplan with estimated power (9.0 mV on VDD and 11.2 mV on VSS,
-       against 17.5 mV). Sign-off's drop from the first full pass is open
+       against 17.5 mV), and sign-off's drop on the routed layout with sources at the bump sites
+       (7.7 mV, 1.1%)
    * - R10
      - 16 macros, eight 6 um channels and a 10 um column need 325.5 um against the planned 322 um
        core, and with any core margin a 2:1 core gives a die of about 1.98:1
