@@ -2,9 +2,12 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Slack is setup at the slow corner and hold
-at the fast one, in ps; before the clock tree it is on ideal clocks and placement estimates. Cells
-count every placed instance but the 18 macros and the fill. The record of each run is the file named
-in the first column.
+at the fast one, in ps; before the clock tree it is on ideal clocks and placement estimates, on
+routed rows it is sign-off's (or the flow's extraction where no sign-off ran). Cells count every
+placed instance but the 18 macros and the fill; placement rows include the 3,354 taps, sign-off rows
+leave them out, as sign-off's own count does. Area is standard-cell area. The record of each run is
+the file named in the first column, and runs/signoff.csv holds the figures of the recorded sign-off
+run.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +93,43 @@ in the first column.
      - n/a
      - 7,400
      - 47,683
+   * - First route (``first_route.rst``)
+     - fd5969a
+     - routed, GDS
+     - +59.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 7,661
+     - 50,327
+   * - First sign-off (``first_signoff.rst``)
+     - fd5969a
+     - sign-off, stopped
+     - +39.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - n/a
+     - 54,790
+   * - Second sign-off (``second_signoff.rst``)
+     - 90d2081
+     - sign-off
+     - +53.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 7,983
+     - 51,188
+   * - Third sign-off (``second_signoff.rst``)
+     - 46228b7
+     - sign-off
+     - +47.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,974
+     - 51,140

@@ -4,58 +4,64 @@ Isthmus-KVG is the block-sparse key/value tile gather unit of a long-context inf
 accelerator. It reads the tile indices that the attention mask keeps, fetches each missing 4 KB
 tile from one HBM3E channel over AXI4, holds up to 16 tiles in an SRAM slot buffer and multicasts
 every tile to the four query-tile matrix arrays that asked for it, under tile credits. One instance
-is implemented flat in ASAP7 at 1.2 GHz, with 18 SRAM macros and about 48,000 cells. The chip
-carries 32 of them, one per HBM3E channel.
+is implemented flat in ASAP7 at 1.2 GHz, with 18 SRAM macros and about 48,000 cells as placed. The
+chip carries 32 of them, one per HBM3E channel.
 
 ![Placed layout](runs/kvg_placed.png)
 
-The picture is the placed design of commit 8418f3f: the 16 slot macros in eight R180/MX units
+The picture is the placed design of commit 46228b7: the 16 slot macros in eight R180/MX units
 across the middle, the index queue macros at the west end of the south strip, the AXI pins on the
-south edge, consumer ports 0 and 1 on the north edge and 2 and 3 on the east edge.
+south edge, consumer ports 0 and 1 on the north edge and 2 and 3 on the east edge. The routed
+layout is in [runs/kvg_routed.png](runs/kvg_routed.png).
 
 ## Targets and results
 
+Figures marked "sign-off" come from the whole sign-off run recorded in
+[runs/second_signoff.rst](runs/second_signoff.rst), on the routed layout of commit 46228b7.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833 ps, slack >= 0 | +43.9 ps at placement (ideal clocks); routed: not yet in this record | LOOKAHEAD 6 placement, 8418f3f |
-| Outline | die 2:1, fixed at RTL freeze | 334.80 x 167.40 um (2.000) | LOOKAHEAD 6 placement, 8418f3f |
-| Utilization at placement | 56% | 56.3% | LOOKAHEAD 6 placement, 8418f3f |
-| Size | about 50,000 cells as placed | 47,683 placed (41,363 synthesized) | LOOKAHEAD 6 placement, 8418f3f |
-| SLVT share | at most 25% of cells | 4.2% | LOOKAHEAD 6 placement, 8418f3f |
-| Static IR drop per rail | at most 2.5% (17.5 mV) | estimate 9.0 mV VDD, 11.2 mV VSS (1.3%, 1.6%) | grid estimate, 5fe421e |
-| Tile fetch interval | at most 64 cycles | 64 | bench workload, 8418f3f |
-| Granted read to port output register | at most 6 cycles, equal at all ports | 6, 6, 6, 6 | bench workload, 8418f3f |
-| Port rate | 1 beat a cycle | 1.0 | bench workload, 8418f3f |
-| Slot recycle | 1 cycle | 1 | bench recycle, 8418f3f |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | function checks, d9f71c3 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | function checks, d9f71c3 |
-| Equivalence | netlists equal to the RTL | synthesized and placed netlists proved | LOOKAHEAD 6 placement, 8418f3f |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833 ps, slack >= 0 | +47.8 ps (function), hold +3.7 ps at FF | sign-off, 46228b7 |
+| Outline | die 2:1, fixed at RTL freeze | 334.80 x 167.40 um (2.000), 56,045 um2 | sign-off, 46228b7 |
+| Utilization at placement | 56% | 56.3% | floorplan check, 46228b7 |
+| Size | about 50,000 cells as placed | 47,683 placed, 51,140 routed (fill aside) | floorplan check, 46228b7 |
+| SLVT share | at most 25% of cells | 4.1% routed | floorplan check, 46228b7 |
+| Static IR drop per rail | at most 2.5% | 7.8 mV, 1.1% (bump-site sources) | sign-off, 46228b7 |
+| Tile fetch interval | at most 64 cycles | 64 | sign-off bench, 46228b7 |
+| Granted read to port output register | at most 6 cycles, equal at all ports | 6, 6, 6, 6 | sign-off bench, 46228b7 |
+| Port rate | 1 beat a cycle | 1.0 | sign-off bench, 46228b7 |
+| Slot recycle | 1 cycle | 1 | sign-off bench, 46228b7 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off, 46228b7 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, 46228b7 |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations | sign-off, 46228b7 |
 
-The drop estimate rests on the kit's typical-only SRAM views and an estimated power, and every
-macro timing figure on the same views with a 10% derate, so both are estimates.
+Every timing figure on a macro path, the power and the drop rest on the kit's typical-only SRAM
+views (with a 10% derate on their timing) and on the specification's estimate of SRAM power, so
+they are estimates.
 
 ## What is closed and what is open
 
-Closed: the RTL and its testbench at full size, the function targets above, coverage and mutants,
-equivalence of the synthesized and placed netlists, the floorplan and power grid, placement at
-1.2 GHz, scan swap and stitching (16 chains), and the early sign-off of the constraints on the
-placed design.
+SIGNOFF_VERDICT
 
-Open: the clock trees, routing and GDS are not yet part of `make`, and no whole sign-off run has
-been made, so the design is **not signed off**. `signoff/pending` lists every open item.
+The RTL is frozen as it stands since commit 8418f3f, with the outline that 56% utilization gives on its placed
+netlist: die 334.80 x 167.40 um (56,045 um2), core 330.48 x 163.08 um (53,895 um2), 56.3% measured
+by `flow/check_floorplan.py`. From here on an RTL change needs a reason from a report, a review or
+a failing test.
 
 ## Building and testing
 
 `make test` is the test command; CI runs its steps one by one (`.ci/run`). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, our own reset and floorplan checks with
 their failing cases, the flow through placement, our own scan shift check, equivalence, and the
-early sign-off on the placed design. `make place` builds the layout stages into `build/kvg`, each
-rerun only when the content of its inputs changes. `make model` runs the Murphi models (outside
-CI).
+early sign-off on the placed design. `make gds` builds every layout stage into `build/kvg`, each
+rerun only when the content of its inputs changes; `make signoff` runs the whole sign-off and our
+own checks on it; `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF for each
+corner, netlist, SDC). `make model` runs the Murphi models (outside CI).
 
 The project needs the `signoff` command, which is its sign-off, and the design tools that
 [tools/README.rst](tools/README.rst) lists with their versions and the step each one runs. The open
-tools it uses are OpenROAD (pictures), KLayout, Verilator, Python 3 and rumur (for `make model`).
+tools it uses are OpenROAD (pictures), KLayout (GDS merge), Verilator, Python 3 and rumur (for
+`make model`).
 
 ## Repository
 
@@ -68,7 +74,7 @@ tools it uses are OpenROAD (pictures), KLayout, Verilator, Python 3 and rumur (f
 | `model/` | Murphi models of the slot protocol and the scheduler |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `constraints/` | SDC by mode (function, shift, layout) |
-| `flow/` | layout scripts: floorplan, power grid, placement, scan, pictures, checks |
+| `flow/` | layout scripts: floorplan, power grid, placement, scan, tree, routing, GDS, views, checks |
 | `tools/` | the commands of the design tools |
 | `signoff/` | sign-off configuration, the specification's limits, the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
