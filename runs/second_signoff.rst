@@ -1,4 +1,4 @@
-Second and third whole sign-off runs
+Second to fourth whole sign-off runs
 ====================================
 
 After the fixes of the first run (commit 90d2081), the layout was rebuilt from
@@ -89,5 +89,32 @@ same layout passed: the scan shift through all 16 chains of the routed netlist
 (34 passed each), and the floorplan check on the placed (11 passed) and the
 routed layout (10 passed, SLVT 4.1% of cells).
 
-A fourth run on the same layout with ``--record`` writes runs/signoff.csv, which
-the record check then compares against.
+Fourth run (same layout, with ``--record``)
+-------------------------------------------
+
+The same layout, rebuilt bit for bit, was run once more with ``--record``,
+which wrote the 23 main figures into runs/signoff.csv for later runs to be held
+to. Every check passed (41 minutes at 8 cores)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed, 356 s
+    PASS  gatesim      22 of 22 items passed, 1176 s
+    PASS  ir           2 of 2 items passed, 1120 s
+    PASS  drc          3 of 3 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 1692 s
+    PASS  clocks       16 of 16 items passed, 2451 s
+    PASS  sdc          23 of 23 items passed, 2454 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kvg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the third run's (setup +47.8 ps, hold +3.7 ps, 144.9 mW).
+The checks that are not applicable have nothing to judge here: no frozen start
+(no ECO), no antenna rules in the kit, no committed views to rebuild, no
+hardened block, no project faults listed, and the record was being written.
+
+Not run: a second draw of mutants or DRC windows (``--seed``), and a
+``--release`` run.
