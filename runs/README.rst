@@ -133,3 +133,13 @@ run.
      - 0
      - 7,974
      - 51,140
+   * - Fourth sign-off, recorded (``second_signoff.rst``)
+     - 46228b7
+     - SIGNOFF PASS
+     - +47.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,974
+     - 51,140

@@ -16,8 +16,9 @@ layout is in [runs/kvg_routed.png](runs/kvg_routed.png).
 
 ## Targets and results
 
-Figures marked "sign-off" come from the whole sign-off run recorded in
-[runs/second_signoff.rst](runs/second_signoff.rst), on the routed layout of commit 46228b7.
+Figures marked "sign-off" come from the whole sign-off run (`make signoff`, then once more with
+`--record`) recorded in [runs/second_signoff.rst](runs/second_signoff.rst), on the routed layout
+of commit 46228b7; its main figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -41,7 +42,23 @@ they are estimates.
 
 ## What is closed and what is open
 
-SIGNOFF_VERDICT
+**Signed off.** The whole sign-off run on the routed layout of commit 46228b7 ends in SIGNOFF
+PASS: 28 checks passed, none failed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (there is no ECO start, the kit has no antenna rules, no view is committed,
+there is no hardened block or project fault, and the record was being written). Our own checks pass on the same
+layout: the scan shift through all 16 chains of the routed netlist, the four-state reset check on
+the RTL and the synthesized netlist, and the floorplan check on the placed and the routed layout.
+signoff/pending is empty, so it is not kept.
+
+These are left open, and none of them is a sign-off item:
+
+- Two mutants survive. The reasons are in [tb/README.rst](tb/README.rst).
+- The Murphi models prove liveness only at reduced sizes, and the scheduler model's one-word
+  window cannot tell `LOOKAHEAD` 4 from 6.
+- The DRC deck ran on 116 of the die's 578 windows, as the sign-off command samples them.
+- No `--release` run was made.
+- The APB registers and the `pclk` tree sit in the south-west rather than the north-west, because
+  the placer puts them beside the scheduler.
 
 The RTL is frozen as it stands since commit 8418f3f, with the outline that 56% utilization gives on its placed
 netlist: die 334.80 x 167.40 um (56,045 um2), core 330.48 x 163.08 um (53,895 um2), 56.3% measured
