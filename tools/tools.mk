@@ -18,7 +18,9 @@ SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 SYNTH_SCRIPTS = tools/synth.tcl
 
 # Place and route: $(PNR_RUN) SCRIPT, from the repository root
-PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+# The hooks replace procedures of flow/lib.tcl where the layout tool has options of its own.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # Equivalence reference: $(REF_RUN) OUTPUT RTL_FILES
 REF_RUN = gatesyn ref --top kvg \
