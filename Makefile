@@ -22,9 +22,9 @@ SIGNOFF_CONFIG := signoff/kvg.toml
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan pdn place cts route gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture picture-routed power-sources print-test-steps clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture picture-routed power-sources print-test-steps clean FORCE
 
 all: gds
 
@@ -88,7 +88,18 @@ $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/cts.odb FORCE
 	$(call inputs,route,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/route.odb
+# The ECO stage repairs on extracted wires and writes the final database.
+eco: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb FORCE
+	$(call inputs,eco,$< $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.inputs
+	rm -f $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
+	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+	test -s $@ && test -s $(BUILD_DIR)/final.def && test -s $(BUILD_DIR)/final.v
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 	test -s $@
 
 # The GDS merge runs in KLayout, an open tool.
@@ -102,47 +113,92 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 
 # Hand-off views
 # Each corner's Liberty view is written in a session of its own, together with
-# that corner's SPEF. The slow session also writes the abstract, the constraints
-# and the copies of the routed netlist and GDS. The SPEF files are left out of
-# the prerequisites, since they are written before the Liberty views, and the
-# read-back check covers them.
+# that corner's SPEF. The slow session also writes the abstract and the copies of
+# the routed netlist and GDS, and each mode's constraints come from a session of
+# their own after it. The SPEF files are left out of the prerequisites, since
+# they are written before the Liberty views, and the read-back check covers them.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kvg.lef kvg.sdc kvg.v kvg.gds $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).lib))
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kvg.lef kvg.v kvg.gds $(foreach mode,$(HANDOFF_MODES),kvg_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).lib))
 
-.PHONY: handoff handoff-check-fails
+HANDOFF_BLOCK := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
+
+.PHONY: handoff handoff-check-fails handoff-compare
 
 handoff: $(HANDOFF_DIR)/views.checked
 
-$(BUILD_DIR)/handoff_%.inputs: $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.gds FORCE
-	$(call inputs,handoff_$*,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(CONSTRAINTS) $(FLOW_COMMON) flow/handoff.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
+$(BUILD_DIR)/handoff_%.inputs: $(BUILD_DIR)/final.gds FORCE
+	$(call inputs,handoff_$*,$(HANDOFF_BLOCK) $(CONSTRAINTS) $(FLOW_COMMON) flow/handoff.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
 $(HANDOFF_DIR)/kvg_%.lib: $(BUILD_DIR)/handoff_%.inputs
 	rm -f $(HANDOFF_DIR)/kvg_$*.lib $(HANDOFF_DIR)/kvg_$*.spef
 	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
 	test -s $(HANDOFF_DIR)/kvg_$*.lib && test -s $(HANDOFF_DIR)/kvg_$*.spef
 
-$(HANDOFF_DIR)/kvg.lef $(HANDOFF_DIR)/kvg.sdc $(HANDOFF_DIR)/kvg.v $(HANDOFF_DIR)/kvg.gds: $(HANDOFF_DIR)/kvg_slow.lib
+$(HANDOFF_DIR)/kvg.lef $(HANDOFF_DIR)/kvg.v $(HANDOFF_DIR)/kvg.gds: $(HANDOFF_DIR)/kvg_slow.lib
 	test -s $@
 
-# Every view must exist and be non-empty, and the LEF and each Liberty view must
-# parse in a fresh session and list the same pins.
+# A mode's constraints are timed with the slow SPEF.
+$(HANDOFF_DIR)/kvg_%.sdc: $(HANDOFF_DIR)/kvg_slow.lib
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) MODE=$* $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
+	test -s $@
+
+# Every view must exist and be non-empty, the LEF must have both supply pins on
+# M9 under the bumps, each SDC must hold SDC commands alone, and the LEF and each
+# Liberty view must parse in a fresh session and list the same pins.
 $(HANDOFF_DIR)/views.checked: $(HANDOFF_VIEWS) flow/handoff.tcl
 	rm -f $@
 	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check.log
 	touch $@
 
-# The read-back check must reject a LEF cut in half.
+# The read-back check must reject a LEF cut in half, a LEF without its VDD pin
+# and an SDC that sources a file. $(call handoff_bad,CASE,VIEW) links every view
+# but VIEW into $(HANDOFF_BAD_DIR)/CASE, where the recipe then writes the bad VIEW.
 HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
 
+define handoff_bad
+rm -rf $(HANDOFF_BAD_DIR)/$(1)
+mkdir -p $(HANDOFF_BAD_DIR)/$(1)
+for view in $(filter-out $(2),$(notdir $(HANDOFF_VIEWS))) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).spef); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$(1)/$$view; done
+endef
+
+define handoff_rejects
+! BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_BAD_DIR)/$(1) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_check_$(1).log 2>&1
+grep -q '$(2)' $(LOG_DIR)/handoff_check_$(1).log
+endef
+
 handoff-check-fails: $(HANDOFF_VIEWS)
-	rm -rf $(HANDOFF_BAD_DIR)
-	mkdir -p $(HANDOFF_BAD_DIR)
-	for view in $(filter-out kvg.lef,$(notdir $(HANDOFF_VIEWS))) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).spef); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$$view; done
-	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/kvg.lef) / 2 )) $(HANDOFF_DIR)/kvg.lef > $(HANDOFF_BAD_DIR)/kvg.lef
-	! BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_BAD_DIR) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_check_bad.log 2>&1
-	grep -q 'kvg.lef does not parse' $(LOG_DIR)/handoff_check_bad.log
+	$(call handoff_bad,cut_lef,kvg.lef)
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/kvg.lef) / 2 )) $(HANDOFF_DIR)/kvg.lef > $(HANDOFF_BAD_DIR)/cut_lef/kvg.lef
+	$(call handoff_rejects,cut_lef,kvg.lef does not parse)
 	@echo "hand-off check rejects the cut kvg.lef"
+	$(call handoff_bad,no_vdd,kvg.lef)
+	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(HANDOFF_DIR)/kvg.lef > $(HANDOFF_BAD_DIR)/no_vdd/kvg.lef
+	! grep -q '^  PIN VDD$$' $(HANDOFF_BAD_DIR)/no_vdd/kvg.lef
+	$(call handoff_rejects,no_vdd,kvg.lef has no VDD pin)
+	@echo "hand-off check rejects kvg.lef without its VDD pin"
+	$(call handoff_bad,sdc_source,kvg_func.sdc)
+	sed '/^current_design /a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/kvg_func.sdc > $(HANDOFF_BAD_DIR)/sdc_source/kvg_func.sdc
+	$(call handoff_rejects,sdc_source,kvg_func.sdc does not stand alone: invalid command name "source")
+	@echo "hand-off check rejects kvg_func.sdc that sources a file"
+
+# Liberty views against the block
+# At each corner the block session times the routed block with that corner's
+# SPEF, and the model session then times the Liberty view alone and compares
+# every port. Both take the function constraints with zero port delays.
+HANDOFF_COMPARE_DIR := $(HANDOFF_DIR)/compare
+HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE_DIR)/kvg_$(corner).rpt)
+
+handoff-compare: $(HANDOFF_COMPARE)
+	@grep -h '^largest .* overall\|^exception' $(HANDOFF_COMPARE)
+
+$(HANDOFF_COMPARE_DIR)/kvg_%.rpt: $(HANDOFF_DIR)/views.checked $(FLOW_COMMON) flow/handoff_compare.tcl
+	rm -f $@ $(HANDOFF_COMPARE_DIR)/block_$*.txt
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* SIDE=block $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_block_$*.log
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* SIDE=model $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_model_$*.log
+	test -s $@
 
 # Equivalence
 # The synthesized and the placed netlist are each proved against the RTL, with scan_en held at 0.
@@ -180,6 +236,13 @@ early: $(BUILD_DIR)/place.odb
 check-floorplan: $(BUILD_DIR)/place.odb
 	python3 flow/check_floorplan.py $(BUILD_DIR)/place.def
 
+# Hold buffers of the final layout by the end they serve and by that end's slack before repair
+.PHONY: hold-report
+
+hold-report: $(BUILD_DIR)/final.odb
+	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(LOG_DIR)/hold_report.log
+	cat $(BUILD_DIR)/reports/hold_buffers.rpt
+
 check-routed: $(BUILD_DIR)/final.def
 	python3 flow/check_floorplan.py --routed $(BUILD_DIR)/final.def
 
@@ -188,6 +251,63 @@ check-floorplan-fails:
 	@mkdir -p $(LOG_DIR)
 	! python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(LOG_DIR)/check_floorplan_bad.log
 	@echo "floorplan check rejects tests/cases/floorplan_bad.def ($$(tail -1 $(LOG_DIR)/check_floorplan_bad.log))" | sed 's/ passed, / accepted, /; s/ failed)/ rejected)/'
+
+# Bus plan
+# The placed design is traced again and held to the committed table in CI, after
+# the placement stage. The routed rules read the routed layout and its sign-off
+# run; bus-plan-routed rewrites the generated parts of doc/bus_plan.rst.
+BUS_PLAN_DIR := $(BUILD_DIR)
+BUS_PLAN_SIGNOFF := $(SIGNOFF_OUT)/kvg
+BUS_PLAN_RUN := the routed layout in $(BUILD_DIR) and its sign-off run
+
+.PHONY: bus-plan check-bus-plan bus-plan-routed check-bus-plan-routed check-bus-plan-fails
+
+bus-plan: check-bus-plan
+
+$(BUS_PLAN_DIR)/bus_plan_placed.json: FORCE
+	@mkdir -p $(BUS_PLAN_DIR)
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) BUS_PLAN_JSON=$@ $(PNR_RUN) flow/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_DIR)/bus_plan_placed.log
+	test -s $@
+
+$(BUS_PLAN_DIR)/bus_plan.json: FORCE
+	@mkdir -p $(BUS_PLAN_DIR)
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) BUS_PLAN_SIGNOFF=$(BUS_PLAN_SIGNOFF) BUS_PLAN_JSON=$@ $(PNR_RUN) flow/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_DIR)/bus_plan.log
+	test -s $@
+
+check-bus-plan: $(BUS_PLAN_DIR)/bus_plan_placed.json
+	python3 flow/check_bus_plan.py --plan $< doc/bus_plan.rst
+
+bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json
+	python3 flow/bus_plan_table.py $< doc/bus_plan.rst --bench '$(BUS_PLAN_SIGNOFF)/bench/run.test=workload.log' --run '$(BUS_PLAN_RUN)'
+	python3 flow/check_bus_plan.py --routed --plan $< doc/bus_plan.rst
+
+check-bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json
+	python3 flow/check_bus_plan.py --routed --plan $< doc/bus_plan.rst
+
+# The check must reject a table with one width and one station count wrong and a row left out.
+check-bus-plan-fails: $(BUS_PLAN_DIR)/bus_plan_placed.json
+	! python3 flow/check_bus_plan.py --plan $< tests/cases/bus_plan_bad.rst > $(BUS_PLAN_DIR)/check_bus_plan_bad.log
+	grep -q '^FAIL: fill.station_slice1 to bank2.slice1 (wd_in): width 127, design 128$$' $(BUS_PLAN_DIR)/check_bus_plan_bad.log
+	grep -q '^FAIL: crossbar_slice0.port2 to port2.station_slice0: stations 3, design 2$$' $(BUS_PLAN_DIR)/check_bus_plan_bad.log
+	grep -q '^FAIL: missing row: port3.station_slice0 to port3.output_slice0' $(BUS_PLAN_DIR)/check_bus_plan_bad.log
+	grep -q ' 3 failed$$' $(BUS_PLAN_DIR)/check_bus_plan_bad.log
+	@echo "bus plan check rejects tests/cases/bus_plan_bad.rst ($$(tail -1 $(BUS_PLAN_DIR)/check_bus_plan_bad.log))"
+
+# Worst paths and path classes of the sign-off run, one session for each mode and corner
+PATH_REPORT_DIR := $(BUILD_DIR)/paths
+PATH_REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: path-report
+
+path-report: $(foreach session,$(PATH_REPORT_SESSIONS),$(PATH_REPORT_DIR)/paths_$(session).tsv)
+
+$(PATH_REPORT_DIR)/paths_%.tsv: flow/path_report.tcl $(FLOW_COMMON) $(SIGNOFF_OUT)/kvg/report.json
+	@mkdir -p $(PATH_REPORT_DIR)
+	SIGNOFF_DIR=$(SIGNOFF_OUT)/kvg MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(PATH_REPORT_DIR) \
+	    BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/path_report.tcl 2>&1 | tee $(PATH_REPORT_DIR)/path_report_$*.log
+	test -s $@
 
 # Scan shift and reset checks
 SIMCHK_DIR := build/simchk
@@ -233,31 +353,42 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j 8
 
 # Whole sign-off: the command on the routed layout, then our own checks of what it does not judge
+# SIGNOFF_FLAGS passes --release or --record to the command.
+SIGNOFF_FLAGS :=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
-	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
+	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed check-bus-plan-routed hold-report path-report
 	cat $(BUILD_DIR)/reports/clock_*.rpt
 
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-TEST_STEPS := function reset-x reset-x-fails check-floorplan-fails place check-floorplan scan-shift scan-shift-fails reset-x-synth equiv early
+TEST_STEPS := function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
 
 test: $(TEST_STEPS)
 
 model:
 	$(MAKE) -C model
 
-# Pictures of the placed and the routed design
-picture: $(BUILD_DIR)/kvg_place.png
-picture-routed: $(BUILD_DIR)/kvg_final.png
+# Pictures of the placed design by unit and of the routed buses
+# The pictures go beside the DEF unless PICTURE_DIR names another folder.
+PICTURE_DIR ?= $(BUILD_DIR)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -no_settings -exit
 
-$(BUILD_DIR)/kvg_place.png: $(BUILD_DIR)/place.def flow/picture.tcl
-	BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_place.log
+picture: $(PICTURE_DIR)/kvg_placed_units.png
+picture-routed: $(PICTURE_DIR)/kvg_routed_buses.png
+
+$(PICTURE_DIR)/kvg_placed_units.png: $(BUILD_DIR)/place.def flow/picture_units.tcl flow/settings.tcl
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ $(PICTURE_RUN) flow/picture_units.tcl 2>&1 | tee $(LOG_DIR)/picture_units.log
 	test -s $@
 
-$(BUILD_DIR)/kvg_final.png: $(BUILD_DIR)/final.def flow/picture.tcl
-	BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_final.log
+$(PICTURE_DIR)/kvg_routed_buses.png: $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	rm -f $@
+	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_buses.log
 	test -s $@
 
 clean:

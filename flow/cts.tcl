@@ -1,6 +1,7 @@
 # Clock trees of kvg, the macro clock lead, and repair at the slow and fast corners
 
 source flow/lib.tcl
+source flow/scan.tcl
 
 kvg_open_corners place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -134,8 +135,56 @@ proc kvg_lead_head {macro pin_name} {
   }
 }
 
+# Feeds a clock gate, or the buffer put ahead of it, from one level further up
+# the tree. The first step puts a tap buffer at the driver of the gate's net.
+proc kvg_lead_step_up {head} {
+  global lead_tap_buffer
+  set input [kvg_cell_input $head]
+  set input_sta [kvg_sta_pin [$head getName] [[$input getMTerm] getName]]
+  if {![string match lead_tap_* [$head getName]]} {
+    set driver [kvg_clock_driver [$input getNet]]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set name lead_tap_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
+    insert_buffer -buffer_cell $lead_tap_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
+      -location [kvg_location [$driver getInst]]
+    set head [[kvg_clock_driver [[kvg_cell_input $head] getNet]] getInst]
+    set input [kvg_cell_input $head]
+    set input_sta [kvg_sta_pin [$head getName] [[$input getMTerm] getName]]
+  }
+  set tap [$input getNet]
+  set driver [kvg_clock_driver $tap]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set upper [kvg_cell_input [$driver getInst]]
+  if {$upper eq "NULL"} {
+    return ""
+  }
+  disconnect_pin [kvg_sta_net $tap] $input_sta
+  connect_pin [kvg_sta_net [$upper getNet]] $input_sta
+  set upper_driver [kvg_clock_driver [$upper getNet]]
+  if {$upper_driver ne "NULL"} {
+    lassign [kvg_location [$upper_driver getInst]] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $head setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+  return [[$upper getNet] getName]
+}
+
+# Puts a buffer in just ahead of a clock gate or its tap.
+proc kvg_lead_trim {head} {
+  global lead_trim_buffer
+  set input [kvg_cell_input $head]
+  set input_sta [kvg_sta_pin [$head getName] [[$input getMTerm] getName]]
+  set name lead_trim_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
+  insert_buffer -buffer_cell $lead_trim_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
+    -location [kvg_location $head]
+}
+
 proc kvg_lead_round {macro} {
-  global macro_lead lead_short lead_excess lead_tap_buffer lead_trim_buffer
+  global macro_lead lead_short lead_excess
   set registers [kvg_macro_registers $macro]
   if {![llength $registers]} {
     error "no register drives or takes the pins of [$macro getName]"
@@ -154,48 +203,18 @@ proc kvg_lead_round {macro} {
     }
     set lead [expr {$reference - [kvg_clock_arrival [kvg_sta_pin [$macro getName] [$mterm getName]] slow]}]
     set head [kvg_lead_head $macro [$mterm getName]]
-    set input [kvg_cell_input $head]
-    set input_sta [kvg_sta_pin [$head getName] [[$input getMTerm] getName]]
     if {$lead < $target - $lead_short} {
-      if {![string match lead_tap_* [$head getName]]} {
-        set driver [kvg_clock_driver [$input getNet]]
-        if {$driver eq "NULL"} {
-          continue
-        }
-        set name lead_tap_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
-        insert_buffer -buffer_cell $lead_tap_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
-          -location [kvg_location [$driver getInst]]
-        set head [kvg_lead_head $macro [$mterm getName]]
-        set input [kvg_cell_input $head]
-        set input_sta [kvg_sta_pin [$head getName] [[$input getMTerm] getName]]
-      }
-      set tap [$input getNet]
-      set driver [kvg_clock_driver $tap]
-      if {$driver eq "NULL"} {
+      set upper [kvg_lead_step_up $head]
+      if {$upper eq ""} {
         continue
-      }
-      set upper [kvg_cell_input [$driver getInst]]
-      if {$upper eq "NULL"} {
-        continue
-      }
-      disconnect_pin [kvg_sta_net $tap] $input_sta
-      connect_pin [kvg_sta_net [$upper getNet]] $input_sta
-      set upper_driver [kvg_clock_driver [$upper getNet]]
-      if {$upper_driver ne "NULL"} {
-        lassign [kvg_location [$upper_driver getInst]] x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        $head setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       }
       puts [format "macro lead: %s/%s leads by %.1f ps, its gate is fed from %s" \
-        [$macro getName] [$mterm getName] $lead [[$upper getNet] getName]]
+        [$macro getName] [$mterm getName] $lead $upper]
       incr changed
     } elseif {$lead > $target + $lead_excess} {
-      set name lead_trim_[regsub -all {[^A-Za-z0-9]+} [$head getName] _]
-      set ahead [$head getName]
-      insert_buffer -buffer_cell $lead_trim_buffer -load_pins [list $input_sta] -buffer_name $name -net_name $name \
-        -location [kvg_location $head]
+      kvg_lead_trim $head
       puts [format "macro lead: %s/%s leads by %.1f ps, a buffer goes in ahead of %s" \
-        [$macro getName] [$mterm getName] $lead $ahead]
+        [$macro getName] [$mterm getName] $lead [$head getName]]
       incr changed
     }
   }
@@ -227,12 +246,83 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# Input registers to the mean
+# The AXI read data meets the fill input registers right behind the port
+# buffers, and its hold budget counts from the mean clock arrival of the port
+# registers. The tree taps the clock gates of those registers deep, so that
+# they are clocked up to 27 ps after the mean at the fast corner, and every bit
+# would need about 25 ps of hold buffers. While a slice's registers are clocked
+# after the mean of all registers at the slow corner, its gate is fed from one
+# level further up the tree. A lead beyond the mean was tried and only moved
+# the hold misses to the paths from these registers to the fill stations.
+set input_lead_rounds 4
+
+proc kvg_mean_arrival {registers corner} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [kvg_clock_arrival [kvg_sta_pin $register CLK] $corner]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc kvg_gate_head {gate} {
+  set head $gate
+  while {1} {
+    set driver [kvg_clock_driver [[kvg_cell_input $head] getNet]]
+    if {$driver eq "NULL" || ![kvg_is_lead_buffer [$driver getInst]]} {
+      return $head
+    }
+    set head [$driver getInst]
+  }
+}
+
+set all_registers {}
+set input_registers {}
+foreach inst [$block getInsts] {
+  if {![kvg_is_register $inst]} {
+    continue
+  }
+  lappend all_registers [$inst getName]
+  if {[regexp {^fill\.input_slice([0-3])\.} [$inst getName] -> slice]} {
+    dict lappend input_registers $slice [$inst getName]
+  }
+}
+for {set round 1} {$round <= $input_lead_rounds} {incr round} {
+  set mean [kvg_mean_arrival $all_registers slow]
+  set changed 0
+  dict for {slice registers} $input_registers {
+    set lead [expr {$mean - [kvg_mean_arrival $registers slow]}]
+    set line [format "input registers: fill.input_slice%d leads the mean by %.1f ps at the slow corner" $slice $lead]
+    if {$lead >= 0.0} {
+      puts $line
+      continue
+    }
+    set gate [$block findInst fill.input_slice$slice.clock_gate.gate]
+    if {$gate eq "NULL"} {
+      error "no clock gate fill.input_slice$slice.clock_gate.gate"
+    }
+    set upper [kvg_lead_step_up [kvg_gate_head $gate]]
+    if {$upper ne ""} {
+      puts "$line, its gate is fed from $upper"
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  if {!$changed} {
+    break
+  }
+}
+
+# Chains by clock leaf
+scan_leaf_order
+estimate_parasitics -placement
+
 # Repair at both corners
+kvg_report_hold_ends $build_dir/reports/hold_ends_cts.rpt
 set setup_margin_cts 5.0
-set hold_margin_cts 5.0
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin $hold_margin_cts
+kvg_repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -330,3 +330,31 @@ proc kvg_macro_lead {macro registers corner} {
   }
   return [tcl::mathfunc::min {*}$leads]
 }
+
+# Hold ends before repair
+# The fast corner's hold slack of every end within 20 ps of a miss, written
+# before a stage repairs so that its hold buffers can be traced to their cause.
+proc kvg_report_hold_ends {path} {
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max 20 -format end
+  }
+  set file [open $path w]
+  puts $file $text
+  close $file
+}
+
+# Extraction for timing
+# The timer reads the extracted wires back from SPEF, at both corners.
+proc kvg_extract {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# The layout tool's hooks give the hold repair (kvg_repair_hold MARGIN) and the
+# repair on extracted wires (kvg_routed_repair SETUP_MARGIN HOLD_MARGIN).
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "PNR_HOOKS names no file of layout tool hooks"
+}
+source $::env(PNR_HOOKS)

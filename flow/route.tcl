@@ -1,4 +1,4 @@
-# Routing of kvg: global route, repair, detailed route on M1 to M7, antenna check and fill
+# Routing of kvg: global route, repair, fill and detailed route on M1 to M7
 
 source flow/lib.tcl
 
@@ -26,12 +26,12 @@ report_tns -max
 report_tns -min
 
 # Repair on global routes
+kvg_report_hold_ends $build_dir/reports/hold_ends_route.rpt
 set setup_margin_route 0.0
-set hold_margin_route 3.0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
-repair_timing -hold -hold_margin $hold_margin_route
+kvg_repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
 check_placement -verbose
@@ -65,41 +65,12 @@ foreach side {max min} {
 # before detailed routing, so that every well is continuous and tapped and the
 # router sees the decaps' own metal. The largest cells go first, which keeps
 # the count of instances low.
-set filler_masters {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend filler_masters ${size}_ASAP7_75t_L ${size}_ASAP7_75t_SL
-}
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
 kvg_save fill
 
 # Detailed route
-set route_bottom_layer M2
-set route_top_layer M7
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $build_dir/reports/route_drc.rpt
 kvg_save route
-
-# Antennas
-# The kit's technology LEF has no antenna rules, so this finds nothing to repair
-# and only confirms that.
-set antenna_violations [check_antennas -report_file $build_dir/reports/antenna.rpt]
-puts "antenna violations: $antenna_violations"
-
-kvg_save final
-write_verilog -remove_cells $filler_masters $build_dir/final.v
-
-# Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-puts "extracted: after detailed route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-foreach corner $timing_corners {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
-}
-set clock_stage route
-source flow/clock_report.tcl

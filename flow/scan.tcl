@@ -301,3 +301,80 @@ proc scan_stitch {} {
   set lengths [lmap {chain flops} $chains {llength $flops}]
   puts "scan: chains stitched by location, lengths $lengths"
 }
+
+# Reorders every chain once the clock tree is built, so that consecutive flops share a leaf of
+# the tree wherever they can. A hop between two leaves sees their skew in its hold check, and a
+# chain ordered only by location changes leaf at most hops. The flops of each leaf net keep their
+# order along the chain and move together to their mean position on it. The first and last flop
+# stay, since their nets now run through the port buffers, and so do membership and lengths.
+proc scan_leaf_order {} {
+  global env
+  set block [ord::get_db_block]
+  set chains {}
+  set list [open $env(BUILD_DIR)/scan_chains.txt]
+  while {[gets $list line] >= 0} {
+    lassign $line chain position name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: $name of chain $chain is not in the layout"
+    }
+    dict lappend chains $chain $inst
+  }
+  close $list
+
+  set reordered {}
+  set hops_before 0
+  set hops_after 0
+  dict for {chain flops} $chains {
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set sums {}
+    set members {}
+    set position 0
+    foreach inst [lrange $flops 1 end-1] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict incr sums $leaf $position
+      dict lappend members $leaf $inst
+      incr position
+    }
+    set groups [lmap leaf [dict keys $members] {
+      list $leaf [expr {double([dict get $sums $leaf]) / [llength [dict get $members $leaf]]}]
+    }]
+    set order [list $first]
+    foreach group [lsort -real -index 1 $groups] {
+      lappend order {*}[dict get $members [lindex $group 0]]
+    }
+    lappend order $last
+    incr hops_before [scan_leaf_hops $flops]
+    incr hops_after [scan_leaf_hops $order]
+
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set si [[lindex $order $index] findITerm SI]
+      set net [scan_output_net [lindex $order [expr {$index - 1}]]]
+      set old [$si getNet]
+      if {$old eq $net} {
+        continue
+      }
+      $si disconnect
+      $si connect $net
+      scan_drop_dead $old
+    }
+    dict set reordered $chain $order
+  }
+
+  scan_write_list $env(BUILD_DIR)/scan_chains.txt $reordered
+  puts "scan: chains reordered by clock leaf, hops between leaves $hops_before before, $hops_after after"
+}
+
+proc scan_leaf_hops {flops} {
+  set hops 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops
+    }
+    set previous $leaf
+  }
+  return $hops
+}

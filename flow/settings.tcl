@@ -103,7 +103,22 @@ set queue_extra_power_w 0.0015
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_bottom_layer M2
+set route_top_layer M7
+
+# Fill
+# Decaps and plain fillers of both thresholds, largest first, which keeps the
+# count of instances low.
+set filler_masters {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend filler_masters ${size}_ASAP7_75t_L ${size}_ASAP7_75t_SL
+}
 set routing_adjustment 0.25
 set place_density 0.62
 set slvt_share_limit 0.25
 set setup_margin 0.0
+
+# Hold margin of every repair
+# Sign-off read the fast corner's hold 1.8 ps worse than the flow's extraction
+# on the layout of run 4 (3.7 against 5.5 ps), so the flow keeps 2 ps in hand.
+set hold_margin 2.0
