@@ -12,3 +12,5 @@ under credit control. The chip carries 32 instances. One instance is implemented
   testbench checks them.
 - `Integration notes <integration.rst>`_: what the chip must provide around the block.
 - `Design review <design_review.rst>`_: the faults found in the architecture and what covers them.
+- `Bus plan <bus_plan.rst>`_: every bus of 64 bits or wider, with its stations, layers and slack,
+  and the port latency.
