@@ -136,52 +136,118 @@ totals, at most 40 ``pclk`` cycles old.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads the
-LEF and every Liberty view back in a fresh session, where each must parse and list the same 2,807
-signal pins. None of the views is kept in the repository.
+``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads them
+back in a fresh session. It takes the routed block as it stands and runs the layout stages only if
+the block is missing. None of the views is kept in the repository. Every view comes from
+``flow/handoff.tcl``, in a session for each corner (``CORNER``), a session for each mode (``MODE``)
+and the read-back session (``HANDOFF_CHECK``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 22 24 30
 
    * - File
-     - Content
+     - Corner and conditions
+     - Built by ``make handoff`` in ``flow/handoff.tcl``
+     - Checked by
    * - ``kvg.gds``
-     - the routed block merged with the layouts of the cells and macros
-   * - ``kvg.lef``
-     - the abstract: outline, signal pins with their layers and positions, obstructions, and the
-       VDD and VSS pins
+     - all
+     - slow corner session, a copy of the routed GDS merged with the cells and macros
+     - read back: present. It is the GDS that sign-off judged
    * - ``kvg.v``
-     - the routed netlist with the scan chains, without fillers and decaps
-   * - ``kvg.sdc``
-     - the function mode's constraints as the routed block is timed, with propagated clocks and the
-       port delays referred to the built clock tree
-   * - ``kvg_slow.lib``, ``kvg_typical.lib``, ``kvg_fast.lib``
-     - timing models of the block as the cell ``kvg``, one library per corner
-   * - ``kvg_slow.spef``, ``kvg_typical.spef``, ``kvg_fast.spef``
-     - the extracted parasitics of the routed block
+     - all
+     - slow corner session, a copy of the routed netlist with the scan chains, without fillers and
+       decaps
+     - read back: links, and every object that the SDC files name is found in it
+   * - ``kvg.lef``
+     - all
+     - slow corner session (``write_abstract_lef``)
+     - read back: parses, lists the 2,807 signal pins of the Liberty views, and VDD and VSS have an
+       M9 shape under each of their bump pads
+   * - ``kvg_func.sdc``, ``kvg_shift.sdc``
+     - function and scan shift mode, timed at SS
+     - mode session
+     - read back: SDC commands alone, and every object found in ``kvg.v``
+   * - ``kvg_slow.lib``, ``kvg_slow.spef``
+     - SS, 0.63 V, 100 C
+     - slow corner session (``write_timing_model``, ``write_spef``)
+     - read back: the Liberty view parses with the pins of the LEF, the SPEF is present. Both are
+       compared with the block by ``make handoff-compare`` in ``flow/handoff_compare.tcl``
+   * - ``kvg_typical.lib``, ``kvg_typical.spef``
+     - TT, 0.70 V, 25 C
+     - typical corner session
+     - as the slow views
+   * - ``kvg_fast.lib``, ``kvg_fast.spef``
+     - FF, 0.77 V, 0 C
+     - fast corner session
+     - as the slow views
 
-Each Liberty view takes its standard cells from the kit's library of one corner:
+The conditions are those of the kit's standard cell library that each corner reads (its process
+corner and its nominal voltage and temperature). The SRAM and register file macros have a typical
+view only, and every corner reads that one, so every arc of the slow and fast views whose path runs
+through a macro is an estimate. The kit has one set of extraction rules, so the three SPEF files hold
+the same parasitics. ``make handoff-check-fails`` shows that the read-back check rejects a LEF cut in
+half, a LEF without its VDD pin and an SDC that sources a file.
 
-=====================  ==============  ===================
-View                   Cell library    Conditions
-=====================  ==============  ===================
-``kvg_slow.lib``       SS              0.63 V, 100 C
-``kvg_typical.lib``    TT              0.70 V, 25 C
-``kvg_fast.lib``       FF              0.77 V, 0 C
-=====================  ==============  ===================
+Supply pins
+~~~~~~~~~~~
 
-The SRAM and register file macros have a typical view only, and every corner reads that one. Every
-arc of the slow and fast views whose path runs through a macro is therefore an estimate. Each view
-is written in a session with only its own corner loaded, because with several corners loaded the fast
-view would get the slow clock-to-output delays.
+The routed database has no supply terminals, so the slow session gives the abstract a VDD pin (USE
+POWER) and a VSS pin (USE GROUND) in its own copy of the block, before the LEF is written. Each pin
+has one port for each of the rail's 16 bump pads (see Power), made of the parts of the rail's 2 um M9
+straps that lie under the pad, two or three straps a pad. These are the straps that carry the feed
+points of the block's drop analysis, and the session stops if a feed point falls outside them. The
+rest of the M8 and M9 mesh is an obstruction in the LEF.
 
-The models are written from a copy of the function constraints without the ``set_driving_cell``
-lines, since a driving cell on ``clk`` would add its delay (about 25 ps) to every arc. The derates of
-the function mode are in force when the models are written. Exceptions that name a ``-to`` point
-(the bounds on the clock crossings) are left out of the models, so a model can be tighter than the
-block. Bits 11 to 0 of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and have no
-arcs. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+Constraints
+~~~~~~~~~~~
 
-The views are read back after they are written, but the models have not yet been compared with flat
-timing of the block inside a top.
+Each mode's SDC holds that mode's constraints as sign-off reads them, written back out after the
+slow SPEF has been read. It therefore stands alone: plain SDC commands in ps and fF, as its
+``set_units`` line states, propagated clocks, the driving cells and loads, and port budgets given
+with ``-reference_pin`` against the clock pin of the register whose clock arrival is nearest the mean.
+That register differs from the one sign-off picks from its own extraction, but their arrivals differ
+by less than 3 ps at SS.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session with only its own corner loaded, because with several
+corners loaded the fast view would get the slow clock-to-output delays. The views are written from a
+copy of the function constraints without the ``set_driving_cell`` lines, since a driving cell on
+``clk`` would add its delay (about 25 ps) to every arc. Exceptions that name a ``-to`` point (the
+bounds on the clock crossings) are left out of the views, so a view can be tighter than the block.
+Bits 11 to 0 of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and bits 1 and 0 of
+``apb_paddr`` and 31 to 28 of ``apb_pwdata`` are not read, so these ports have no arcs. ``scan_en``
+has none in the function mode.
+
+The setup and hold checks of the views include the function mode's 5% OCV, but their clock-to-output
+delays are written without it. The top must therefore time the block with its own OCV on: a global
+``set_timing_derate -early 0.95`` and ``-late 1.05`` derates the view's delays and leaves its checks.
+Without it the view reads every output about 5% early for setup and late for hold (the slow view's
+earliest ``scan_out[0]`` is 25 ps later than the block's).
+
+``make handoff-compare`` measures this. At each corner it times the routed block with that corner's
+SPEF and, separately, the Liberty view as the only cell of an empty top. Both take the function
+mode's hand-off constraints without uncertainty or drivers, with every port at zero delay from its
+own clock, so each slack gives one arc value: setup and hold at the inputs, latest and earliest
+clock-to-output at the outputs. Of the 5,610 values on 2,805 ports, 5,570 are timed on both sides and
+40 on neither. The block keeps its derates, and the view is timed once as written and once under the
+mode's global derates. The reports
+(``build/kvg/handoff/compare/kvg_CORNER.rpt``) list every port. On the views of the signed-off
+layout (commit 46228b7) the largest differences, view minus block, were:
+
+=========  =======================  =======================  ====================
+Corner     view as written          view with 5% OCV         inputs, either pass
+=========  =======================  =======================  ====================
+slow       -29.30 ps (apb_pready)   +0.88 ps                 +0.31 ps
+typical    -21.65 ps (apb_pready)   +0.53 ps                 +0.14 ps
+fast       -17.05 ps (apb_pready)   +0.57 ps                 +0.08 ps
+=========  =======================  =======================  ====================
+
+The reset inputs are left out of that table. In the block, ``rst_n`` and ``presetn`` are bounded by
+``set_max_delay -ignore_clock_latency``, while the view holds a recovery check against the clock
+with the tree's latency folded in, so under the same bound the view reads 147 to 241 ps (``rst_n``)
+and 93 to 144 ps (``presetn``) looser than the block. At the top these two ports should be timed by
+the view's own checks. There is no Liberty view of the shift mode. The views have not yet been used in
+a top, and flat timing of the block inside a top has not been run.

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block, one corner or mode a session
 
 source flow/lib.tcl
 
@@ -9,16 +9,44 @@ if {[info exists ::env(OUT_DIR)]} {
 }
 file mkdir $out_dir
 
-# Views that do not depend on the corner come from the slow session.
-set block_views {kvg.lef kvg.sdc kvg.v kvg.gds}
+# Views that do not depend on the corner come from the slow session, and the
+# constraints from a session for each mode.
+set modes {func shift}
+set block_views {kvg.lef kvg.v kvg.gds}
+set mode_views [lmap mode $modes {set mode kvg_$mode.sdc}]
 set corner_views {kvg_slow.lib kvg_slow.spef kvg_typical.lib kvg_typical.spef kvg_fast.lib kvg_fast.spef}
 
+# Bump pads of a rail, as boxes in um
+# Same grid as kvg_bump_points: 16 um pads on a 40 um grid centred on the die,
+# VDD and VSS alternating like a chessboard.
+proc bump_pads {net_name} {
+  global bump_pitch bump_size die_width die_height
+  set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+  set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+  set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+  set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+  set half [expr {$bump_size / 2.0}]
+  set parity [expr {$net_name eq "VDD" ? 0 : 1}]
+  set pads {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      if {($i + $j) % 2 != $parity} {
+        continue
+      }
+      set x [expr {$first_x + $i * $bump_pitch}]
+      set y [expr {$first_y + $j * $bump_pitch}]
+      lappend pads [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+  }
+  return $pads
+}
+
 # Read-back check
-# It runs in a session of its own, so the LEF and the Liberty views are parsed
-# here from their files alone.
+# It runs in a session of its own, so the netlist, the constraints, the LEF and
+# the Liberty views are read here from their files alone.
 if {[info exists ::env(HANDOFF_CHECK)]} {
   set failures {}
-  foreach name [concat $block_views $corner_views] {
+  foreach name [concat $block_views $mode_views $corner_views] {
     set path $out_dir/$name
     if {![file exists $path]} {
       lappend failures "$name is missing"
@@ -30,7 +58,77 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
     error "hand-off views in $out_dir: [join $failures {, }]"
   }
 
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  # Netlist
+  kvg_read_lefs
+  kvg_read_liberty slow
+  if {[catch {read_verilog $out_dir/kvg.v; link_design kvg} message]} {
+    error "kvg.v does not link: $message"
+  }
+
+  # Constraints stand alone
+  # Each SDC is first run in an interpreter that knows only SDC commands, so a
+  # source, a file read, a variable or a proc stops it. The object queries in it
+  # are answered from the netlist and must each match something. It is then read
+  # as constraints of its own mode.
+  set sdc_commands {
+    current_design set_units create_generated_clock set_clock_groups
+    set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock
+    set_input_delay set_output_delay set_input_transition set_driving_cell set_load
+    set_timing_derate set_case_analysis set_false_path set_max_delay set_min_delay
+    set_multicycle_path set_disable_timing set_max_transition set_max_capacitance set_max_fanout
+    all_inputs all_outputs all_clocks all_registers list
+  }
+  proc sdc_clock {args} {
+    lappend ::sdc_clocks [lindex $args [lsearch -exact $args -name]+1]
+    return {}
+  }
+  proc sdc_query {command args} {
+    if {$command eq "get_clocks"} {
+      foreach name $args {
+        if {$name ni $::sdc_clocks} {
+          error "get_clocks $name: no such clock"
+        }
+      }
+      return $args
+    }
+    set found [$command -quiet {*}$args]
+    if {![llength $found]} {
+      error "$command $args matches nothing in kvg.v"
+    }
+    return [lmap object $found {get_full_name $object}]
+  }
+  foreach name $mode_views {
+    set ::sdc_clocks {}
+    set reader [interp create -safe]
+    foreach command [$reader eval {info commands}] {
+      $reader hide $command
+    }
+    foreach command $sdc_commands {
+      $reader alias $command list
+    }
+    $reader alias create_clock sdc_clock
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+      $reader alias $command sdc_query $command
+    }
+    set in [open $out_dir/$name]
+    set text [read $in]
+    close $in
+    if {[catch {$reader eval $text} message]} {
+      error "$name does not stand alone: $message"
+    }
+    interp delete $reader
+    set mode [regsub {^kvg_(\w+)\.sdc$} $name {\1}]
+    if {[catch {read_sdc -mode $mode $out_dir/$name} message]} {
+      error "$name does not read: $message"
+    }
+    set delays [regexp -all -line {^set_(input|output)_delay } $text]
+    if {[lsort $::sdc_clocks] ne {clk pclk} || $delays == 0} {
+      error "$name holds the clocks {$::sdc_clocks} and $delays port delays"
+    }
+    puts "$name: SDC commands alone, every object found in kvg.v, clocks $::sdc_clocks, $delays port delays, read as mode $mode"
+  }
+
+  # Abstract
   if {[catch {read_lef $out_dir/kvg.lef} message]} {
     error "kvg.lef does not parse: $message"
   }
@@ -45,6 +143,47 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
     }
   }
   puts "kvg.lef: [llength $lef_pins] signal pins, [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um"
+
+  # Supply pins
+  # Each rail needs its pin, with an M9 shape under every one of its bump pads.
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach {net_name use} {VDD POWER VSS GROUND} {
+    set mterm [$master findMTerm $net_name]
+    if {$mterm eq "NULL"} {
+      error "kvg.lef has no $net_name pin"
+    }
+    if {[$mterm getSigType] ne $use} {
+      error "kvg.lef: $net_name is USE [$mterm getSigType], not $use"
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M9"} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $shapes]} {
+      error "kvg.lef: $net_name has no M9 shape"
+    }
+    set pads [bump_pads $net_name]
+    foreach pad $pads {
+      lassign [lmap value $pad {expr {round($value * $dbu)}}] left bottom right top
+      set covered 0
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        error "kvg.lef: no M9 shape of $net_name under the pad at ([lindex $pad 0], [lindex $pad 1]) um"
+      }
+    }
+    puts "kvg.lef: $net_name (USE $use) has [llength $shapes] M9 shapes under [llength $pads] pads"
+  }
 
   # Every Liberty view must parse and list the same signal pins as the LEF.
   foreach corner {slow typical fast} {
@@ -71,6 +210,48 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
   exit 0
 }
 
+# Constraints of one mode
+# The parasitics are read before the constraints, as at sign-off, because the
+# register that each port budget refers to is chosen from the clock arrivals.
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  if {$mode ni $modes} {
+    error "MODE must be one of $modes, not $mode"
+  }
+  set target $out_dir/kvg_$mode.sdc
+  file delete -force $target
+
+  kvg_read_lefs
+  kvg_read_liberty slow
+  read_db $build_dir/final.odb
+  read_spef $out_dir/kvg_slow.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/kvg_$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # write_sdc names no unit, so the units in force go in after current_design.
+  with_output_to_variable units {report_units}
+  if {![regexp {time (\S+)} $units -> time_unit] || ![regexp {capacitance (\S+)} $units -> cap_unit]} {
+    error "no time or capacitance unit in: $units"
+  }
+  set written [file dirname $out_dir]/handoff_sdc/kvg_$mode.written.sdc
+  file mkdir [file dirname $written]
+  write_sdc $written
+  set in [open $written]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^current_design kvg$} $text "&\nset_units -time $time_unit -capacitance $cap_unit" text]} {
+    error "$written has no current_design line"
+  }
+  set out [open $target w]
+  puts $out "# kvg constraints in mode $mode, generated by make handoff (flow/handoff.tcl) from constraints/kvg_$mode.sdc"
+  puts -nonewline $out $text
+  close $out
+  exit 0
+}
+
 set corner $::env(CORNER)
 if {$corner ni {slow typical fast}} {
   error "CORNER must be slow, typical or fast, not $corner"
@@ -89,12 +270,11 @@ foreach name $views {
 # Constraints without drivers
 # The timing model adds an input's driving cell into every arc that starts
 # there, clock included, so the model is written from a copy of the constraints
-# without set_driving_cell. The lines taken out are applied again after the
-# model, so the written constraints are the function mode's in full.
+# without set_driving_cell.
 set sdc_dir [file dirname $out_dir]/handoff_sdc/$corner
 file delete -force $sdc_dir
 file mkdir $sdc_dir
-set driver_lines {}
+set dropped 0
 foreach path [glob constraints/*.sdc] {
   set in [open $path]
   set out [open $sdc_dir/[file tail $path] w]
@@ -103,7 +283,7 @@ foreach path [glob constraints/*.sdc] {
       if {[string match {*\\} $line]} {
         error "$path: a set_driving_cell line continues on the next line"
       }
-      lappend driver_lines [string trim $line]
+      incr dropped
       continue
     }
     puts $out $line
@@ -111,7 +291,7 @@ foreach path [glob constraints/*.sdc] {
   close $in
   close $out
 }
-if {![llength $driver_lines]} {
+if {!$dropped} {
   error "no set_driving_cell line found in constraints/"
 }
 
@@ -132,13 +312,66 @@ report_worst_slack -min
 # Timing model
 write_timing_model -library_name kvg_$corner -cell_name kvg $out_dir/kvg_$corner.lib
 
-# Abstract, constraints and copies
 if {$corner eq "slow"} {
-  write_abstract_lef $out_dir/kvg.lef
-  foreach line $driver_lines {
-    uplevel #0 $line
+  # Supply pins
+  # The grid has no supply terminals, so for the abstract alone each rail gets
+  # one here, with a shape on every M9 strap of the rail under each of its bump
+  # pads. A strap counts when its middle lies under the pad, as for the sign-off
+  # feed points. The database on disk is left as it is.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {net_name use} {VDD POWER VSS GROUND} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType $use
+    $bterm setIoType INOUT
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps $box
+        }
+      }
+    }
+    set shapes {}
+    foreach pad [bump_pads $net_name] {
+      lassign [lmap value $pad {expr {round($value * $dbu)}}] left bottom right top
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $straps {
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$middle < $left || $middle > $right} {
+          continue
+        }
+        set shape [list [$box xMin] [expr {max($bottom, [$box yMin])}] [$box xMax] [expr {min($top, [$box yMax])}]]
+        odb::dbBox_create $bpin [$box getTechLayer] {*}$shape
+        lappend shapes $shape
+      }
+      if {![llength [$bpin getBoxes]]} {
+        error "no M9 strap of $net_name under the pad at ([lindex $pad 0], [lindex $pad 1]) um"
+      }
+      $bpin setPlacementStatus FIRM
+    }
+
+    # Every sign-off feed point must fall on the pin.
+    foreach point [kvg_bump_points $net_name] {
+      lassign [lmap value $point {expr {round($value * $dbu)}}] x y
+      set found 0
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        error "feed point ($point) of $net_name lies on no pin shape"
+      }
+    }
+    puts "$net_name pin: [llength [$bterm getBPins]] pads, [llength $shapes] M9 shapes"
   }
-  write_sdc $out_dir/kvg.sdc
+
+  # Abstract and copies
+  write_abstract_lef $out_dir/kvg.lef
 
   # The copies are streamed rather than made with file copy, which would copy a
   # link as a link and keep the source's date, older than the views for make.
