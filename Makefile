@@ -358,7 +358,7 @@ SIGNOFF_FLAGS :=
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
-	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed check-bus-plan-routed hold-report path-report
+	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report path-report check-bus-plan-routed
 	cat $(BUILD_DIR)/reports/clock_*.rpt
 
 # The test command of continuous integration
