@@ -374,7 +374,11 @@ crossbar registers above each slice, the stations, and the port 0 and 1 output r
 north edge. The south strip holds the AXI input register and the fill station under each slice, the
 scheduler (window, look-ahead, slot table, delivery, arbiter and AR issue) at the centre near the AR
 pins, and the index queue macros at the west end with their pins facing east. The port 2 and 3
-output registers sit at the east end (in the east column or at the ends of the strips). The APB
+output registers sit at the east end (in the east column or at the ends of the strips). The placer is
+free to put a crossbar or station register of port 2 or 3 on either side of the row, and it puts about
+120 of port 3's registers of slices 0 to 2 in the south strip, so that port 3 crosses the row twice.
+Those hops keep over 200 ps of setup slack. A region that held them in the north strip crowded it so
+much that the scheduler missed setup at placement. The APB
 registers are left to the placer, which puts them in the south-west beside the scheduler that most of
 their paths reach; their pins stay on the upper part of the west edge, well inside the 4 ns budget.
 
