@@ -204,7 +204,7 @@ registers, with a minimum of 0 for hold.
      - west
      - pclk
      - 4,000
-     - read data, defined in the access phase of a read
+     - read data, loaded in each setup phase and held until the next
    * - ``apb_pready``
      - out
      - 1
@@ -460,6 +460,14 @@ cycle after the third ``pclk`` edge that follows the rise of ``presetn``. Read
 data and ``apb_pslverr`` are given in the access phase, and a write takes effect at the edge that
 completes it. An access to an unmapped address returns 0 with ``apb_pslverr`` 1 and has no effect.
 A write to a read-only register or bit is ignored with ``apb_pslverr`` 0. Bits not listed read 0.
+
+``apb_prdata`` is defined in every cycle. It is loaded at the edge that ends a setup phase, with the
+read data for a read of a mapped register and with 0 for a write or an unmapped address, and it
+holds that value until the next load. For a transfer held over a reset release the load comes at
+edge 3 instead (see Resets). Between transfers the port therefore shows the data of the last read,
+or 0 when the last transfer was a write or went to an unmapped address. ``apb_prdata`` is cleared at
+every ``pclk`` edge at which the APB side is in reset, so it reads 0 from the first edge after
+``presetn`` falls until a transfer after the release loads it.
 
 .. list-table::
    :header-rows: 1
