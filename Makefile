@@ -243,6 +243,14 @@ hold-report: $(BUILD_DIR)/final.odb
 	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(LOG_DIR)/hold_report.log
 	cat $(BUILD_DIR)/reports/hold_buffers.rpt
 
+# The flow's hold slack against sign-off's at sign-off's worst fast-corner ends, which bounds the
+# flow's hold margin
+.PHONY: hold-compare
+
+hold-compare: $(BUILD_DIR)/final.odb $(SIGNOFF_OUT)/kvg/report.json
+	SIGNOFF_DIR=$(SIGNOFF_OUT)/kvg BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/hold_compare.tcl 2>&1 | tee $(LOG_DIR)/hold_compare.log
+	cat $(BUILD_DIR)/reports/hold_compare.rpt
+
 check-routed: $(BUILD_DIR)/final.def
 	python3 flow/check_floorplan.py --routed $(BUILD_DIR)/final.def
 
@@ -358,7 +366,7 @@ SIGNOFF_FLAGS :=
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
-	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report path-report check-bus-plan-routed
+	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report hold-compare path-report check-bus-plan-routed
 	cat $(BUILD_DIR)/reports/clock_*.rpt
 
 # The test command of continuous integration
@@ -375,6 +383,7 @@ model:
 # The pictures go beside the DEF unless PICTURE_DIR names another folder.
 PICTURE_DIR ?= $(BUILD_DIR)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -no_settings -exit
+PICTURE_LABEL := commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
 picture: $(PICTURE_DIR)/kvg_placed_units.png
 picture-routed: $(PICTURE_DIR)/kvg_routed_buses.png
@@ -382,13 +391,13 @@ picture-routed: $(PICTURE_DIR)/kvg_routed_buses.png
 $(PICTURE_DIR)/kvg_placed_units.png: $(BUILD_DIR)/place.def flow/picture_units.tcl flow/settings.tcl
 	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
 	rm -f $@
-	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ $(PICTURE_RUN) flow/picture_units.tcl 2>&1 | tee $(LOG_DIR)/picture_units.log
+	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ PICTURE_LABEL="$(PICTURE_LABEL)" $(PICTURE_RUN) flow/picture_units.tcl 2>&1 | tee $(LOG_DIR)/picture_units.log
 	test -s $@
 
 $(PICTURE_DIR)/kvg_routed_buses.png: $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
 	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
 	rm -f $@
-	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_buses.log
+	BUILD_DIR=$(BUILD_DIR) PICTURE=$@ PICTURE_LABEL="$(PICTURE_LABEL)" $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_buses.log
 	test -s $@
 
 clean:

@@ -176,7 +176,12 @@ foreach bus $buses {
   add_label -position [list $x -11] -anchor "left center" -color $color -size 11 $text
   set x [expr {$x + $resolution * (7.5 * [string length $text] + 24)}]
 }
-set run [file tail [file normalize $build_dir]]
+# The label names the layout: the commit that make passes, else the build folder.
+if {[info exists ::env(PICTURE_LABEL)]} {
+  set run $::env(PICTURE_LABEL)
+} else {
+  set run [file tail [file normalize $build_dir]]
+}
 add_label -position {336 -11} -anchor "right center" -color white -size 11 "$run final.def"
 
 # Image

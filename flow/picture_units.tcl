@@ -223,7 +223,12 @@ foreach unit $units {
   }
 }
 add_label -position [list $x $y] -anchor "left center" -color "#a0a0a0" -size 11 "other"
-set run [file tail [file normalize $build_dir]]
+# The label names the layout: the commit that make passes, else the build folder.
+if {[info exists ::env(PICTURE_LABEL)]} {
+  set run $::env(PICTURE_LABEL)
+} else {
+  set run [file tail [file normalize $build_dir]]
+}
 add_label -position [list 336 $y] -anchor "right center" -color white -size 11 "$run place.def"
 
 # Macro names

@@ -304,11 +304,15 @@ proc scan_stitch {} {
 
 # Reorders every chain once the clock tree is built, so that consecutive flops share a leaf of
 # the tree wherever they can. A hop between two leaves sees their skew in its hold check, and a
-# chain ordered only by location changes leaf at most hops. The flops of each leaf net keep their
-# order along the chain and move together to their mean position on it. The first and last flop
-# stay, since their nets now run through the port buffers, and so do membership and lengths.
+# chain ordered only by location changes leaf at most hops. Along the chain, the flops of one leaf
+# that lie within a window of positions form a group, which keeps its order and moves to its mean
+# position; a leaf met again further on starts a new group, so that no hop runs back across the
+# band. The first and last flop stay, since their nets now run through the port buffers, and so do
+# membership and lengths.
+set scan_leaf_window 40
+
 proc scan_leaf_order {} {
-  global env
+  global env scan_leaf_window
   set block [ord::get_db_block]
   set chains {}
   set list [open $env(BUILD_DIR)/scan_chains.txt]
@@ -330,15 +334,22 @@ proc scan_leaf_order {} {
     set last [lindex $flops end]
     set sums {}
     set members {}
+    set last_seen {}
+    set current {}
     set position 0
     foreach inst [lrange $flops 1 end-1] {
       set leaf [[[$inst findITerm CLK] getNet] getName]
-      dict incr sums $leaf $position
-      dict lappend members $leaf $inst
+      if {![dict exists $last_seen $leaf] || $position - [dict get $last_seen $leaf] > $scan_leaf_window} {
+        dict incr current $leaf
+      }
+      set group [list $leaf [dict get $current $leaf]]
+      dict set last_seen $leaf $position
+      dict incr sums $group $position
+      dict lappend members $group $inst
       incr position
     }
-    set groups [lmap leaf [dict keys $members] {
-      list $leaf [expr {double([dict get $sums $leaf]) / [llength [dict get $members $leaf]]}]
+    set groups [lmap group [dict keys $members] {
+      list $group [expr {double([dict get $sums $group]) / [llength [dict get $members $group]]}]
     }]
     set order [list $first]
     foreach group [lsort -real -index 1 $groups] {

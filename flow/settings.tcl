@@ -119,6 +119,7 @@ set slvt_share_limit 0.25
 set setup_margin 0.0
 
 # Hold margin of every repair
-# Sign-off read the fast corner's hold 1.8 ps worse than the flow's extraction
-# on the layout of run 4 (3.7 against 5.5 ps), so the flow keeps 2 ps in hand.
+# At sign-off's 20 worst fast-corner hold ends of run 4, sign-off read 0.0 to
+# 3.9 ps less slack than the flow's extraction (make hold-compare), the most on
+# paths from input ports. The flow keeps 2 ps in hand, within that difference.
 set hold_margin 2.0
