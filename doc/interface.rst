@@ -218,7 +218,7 @@ registers, with a minimum of 0 for hold.
      - west
      - pclk
      - 4,000
-     - error response, defined in the access phase
+     - error response, loaded with the read data and held until the next load
    * - ``scan_en``
      - in
      - 1
@@ -308,12 +308,13 @@ of a burst that lacked RLAST is not reused before its RLAST has been taken.
 Consumer ports
 --------------
 
-A job delivers the tile's 64 beats in order to every port in its mask, and all those ports see beat i
-in the same cycle. ``consN_valid`` is high exactly in beat cycles, ``consN_last`` is high with beat 63
-only, and ``consN_error`` is high with beat 63 of a marked tile only. Beats of two tiles are never
-interleaved on a port, and a port receives its jobs in step order, skipping steps whose lane p is
-16'hFFFF. The beats of a tile may have gaps, and a port has no ready signal, so it must take a beat in
-every cycle in which ``consN_valid`` is high.
+A job delivers the tile's 64 beats in order to every port in its mask, and all those ports see beat
+i in the same cycle. ``consN_valid`` is high exactly in beat cycles, ``consN_last`` is high with
+beat 63 only, and ``consN_error`` is high with beat 63 of a marked tile only. Both are low in every
+cycle in which ``consN_valid`` is low. Beats of two tiles are never interleaved on a port, and a
+port receives its jobs in step order, skipping steps whose lane p is 16'hFFFF. The beats of a tile
+may have gaps, and a port has no ready signal, so it must take a beat in every cycle in which
+``consN_valid`` is high.
 
 A tile can start on port N only while port N holds a credit, so an array never receives more tiles
 than it has credited.
@@ -461,13 +462,15 @@ data and ``apb_pslverr`` are given in the access phase, and a write takes effect
 completes it. An access to an unmapped address returns 0 with ``apb_pslverr`` 1 and has no effect.
 A write to a read-only register or bit is ignored with ``apb_pslverr`` 0. Bits not listed read 0.
 
-``apb_prdata`` is defined in every cycle. It is loaded at the edge that ends a setup phase, with the
-read data for a read of a mapped register and with 0 for a write or an unmapped address, and it
-holds that value until the next load. For a transfer held over a reset release the load comes at
-edge 3 instead (see Resets). Between transfers the port therefore shows the data of the last read,
-or 0 when the last transfer was a write or went to an unmapped address. ``apb_prdata`` is cleared at
-every ``pclk`` edge at which the APB side is in reset, so it reads 0 from the first edge after
-``presetn`` falls until a transfer after the release loads it.
+``apb_prdata`` and ``apb_pslverr`` are defined in every cycle. Both are loaded at the edge that ends
+a setup phase and hold their values until the next load. ``apb_prdata`` is loaded with the read data
+for a read of a mapped register and with 0 for a write or an unmapped address. ``apb_pslverr`` is
+loaded with 1 for an unmapped address or a write of BASE while CTRL.enable is 1, and with 0 for any
+other transfer. For a transfer held over a reset release the load comes at edge 3 instead (see
+Resets). Between transfers the two ports therefore show the response of the last transfer. For
+example, after a refused write of BASE they show 0 and 1 until the next setup phase ends. Both are
+cleared at every ``pclk`` edge at which the APB side is in reset, so they read 0 from the first edge
+after ``presetn`` falls until a transfer after the release loads them.
 
 .. list-table::
    :header-rows: 1
