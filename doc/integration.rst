@@ -137,8 +137,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads them
-back in a fresh session. It takes the routed block as it stands and runs the layout stages only if
-the block is missing. None of the views is kept in the repository. Every view comes from
+back in a fresh session. It first brings the routed block up to date, which reruns only the stages
+whose inputs changed. None of the views is kept in the repository. Every view comes from
 ``flow/handoff.tcl``, in a session for each corner (``CORNER``), a session for each mode (``MODE``)
 and the read-back session (``HANDOFF_CHECK``).
 
