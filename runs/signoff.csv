@@ -7,18 +7,18 @@ kvg,bench_port3_latency_cycles,6
 kvg,bench_port_rate_beats_per_cycle,1
 kvg,bench_slot_recycle_cycles,1
 kvg,bench_tile_interval_cycles,64
-kvg,cell_area_um2,7973.93
+kvg,cell_area_um2,7714.67
 kvg,core_area_um2,53894.7
 kvg,die_area_um2,56045.5
 kvg,die_aspect,2
 kvg,excepted_endpoints,584
 kvg,exceptions,8
-kvg,hold_slack_ns,0.003677
+kvg,hold_slack_ns,0.001628
 kvg,max_delays_ns,0.8
 kvg,period_ns,0.8333
 kvg,port_latency_spread_cycles,0
-kvg,power_mw,144.879
-kvg,setup_slack_ns,0.047799
+kvg,power_mw,144.283
+kvg,setup_slack_ns,0.056005
 kvg,synth_cells,41345
 kvg,timed_endpoints,56254
-kvg,wire_length_um,710042
+kvg,wire_length_um,707564
