@@ -26,15 +26,21 @@ tool's hooks now turn the padding off (``tools/pnr_hooks.tcl``).
 *Margins.* Each stage kept its own margin, 5 and 3 ps. The flow now keeps one, 2 ps. At sign-off's
 20 worst fast-corner hold ends of run 4, sign-off read 0.0 to 3.9 ps less slack than the flow's
 extraction (``make hold-compare``), the most on paths from input ports, so the margin stays within
-that difference. With the padding off, the repair on global routes left the extracted hold at
--0.3 ps, so a new ECO stage (``flow/eco.tcl``) repairs the last misses on the extracted wires and
-routes them: it added 5 hold buffers and 7 other cells, and took the flow's hold from -0.29 to
-+2.16 ps.
+that difference. With the padding off, the repair on global routes leaves a few
+ends short once the wires are extracted (-3.5 ps on the layout of run 6), so a new ECO stage
+(``flow/eco.tcl``) repairs the last misses on the extracted wires and routes them. On that layout it
+added 8 hold buffers and lifted the flow's extracted hold from -3.53 to +2.11 ps, with 27 new cells
+in all counting the fill laid around them.
 
 *Scan hops between clock leaves.* Chains were stitched by location before the tree, so 4,926 of the
 11,780 hops joined flops of two different leaves, and each such hop saw their skew. After the tree,
-each chain is now reordered so that the flops of one leaf follow each other at their mean position
-on the chain (``scan_leaf_order`` in ``flow/scan.tcl``), which leaves 1,540 such hops.
+each chain is now reordered so that the flops of one leaf that lie within 40 positions of each other
+follow each other at their mean position on the chain (``scan_leaf_order`` in ``flow/scan.tcl``),
+which leaves 2,169 such hops. The first version grouped a leaf's flops along the whole chain (1,540
+hops left), but it ran hops back across the band: sign-off run 5 on that layout (commit 3dc300a)
+passed with 747 hold buffers, but the wire grew from 710,042 to 806,085 um, and the clock routes
+around it spread the registers' arrivals at the slow corner to 72 ps and the port register skew to
+35.2 ps of the 41.7 ps allowed. With the window the wire is 707,564 um and the port skew 30.8 ps.
 
 *AXI inputs.* The read data's hold budget counts from the mean clock arrival of the port registers,
 and the fill input registers were clocked up to 27 ps after it at the fast corner, behind clock gates
@@ -52,16 +58,55 @@ were all padding or came from ends that the tree's repair left 0 to 10 ps short;
 Hold buffers by class
 ---------------------
 
-====================  ==========  ==========  ==============================================
-class                 run 4       run 5       before repair, run 5
-====================  ==========  ==========  ==============================================
-scan shift (Q to SI)  1,541       128         60 below -10 ps, 50 at -10 to 0, 18 at or above 0
-input port path       1,021       513         413 below -10 ps, 100 at -10 to 0
-output port path      1,789       4           4 at 0 to 2 ps
-macro input           77          0
-other register path   809         102         1 below -10 ps, 71 at -10 to 0, 30 at or above 0
-all                   5,237       747
-====================  ==========  ==========  ==============================================
+Run 4 is the fourth sign-off run (commit 46228b7), run 6 the sixth (commit cc6bc2a), both whole
+runs of the sign-off command on a clean rebuild; the buffer counts come from ``make hold-report`` on
+each layout. The slack bins are those before the repair that added each buffer, at the fast corner.
 
-Ends at or above 0 still take buffers where they stand under the 2 ps margin, and a few (7) where
-the same buffer serves another end that missed.
+====================  ======  ======  ==============================================
+class                 run 4   run 6   before repair, run 6
+====================  ======  ======  ==============================================
+scan shift (Q to SI)  1,541   159     22 below -10 ps, 69 at -10 to 0, 68 at or above 0
+input port path       1,021   512     413 below -10 ps, 99 at -10 to 0
+output port path      1,789   0
+macro input           77      0
+other register path   809     70      1 below -10 ps, 53 at -10 to 0, 16 at or above 0
+all                   5,237   741     tree stage 644, global routes 89, ECO 8
+====================  ======  ======  ==============================================
+
+Ends at or above 0 still take buffers where they stand under the 2 ps margin, and 18 more where the
+same buffer serves another end that missed.
+
+Figures of the sign-off runs
+----------------------------
+
+==========================================  ============  ============
+figure                                      run 4         run 6
+==========================================  ============  ============
+hold buffers                                5,237         741
+cells, fill and taps aside (sign-off)       51,140        46,545
+standard-cell area (sign-off)               7,974 um2     7,715 um2
+power on the workload (TT)                  144.9 mW      144.3 mW
+wire                                        710,042 um    707,564 um
+setup slack at SS, function                 +47.8 ps      +56.0 ps
+setup slack at SS, shift                    +106.4 ps     +327.0 ps
+hold slack at FF, function                  +3.7 ps       +1.6 ps
+hold slack at FF, shift                     +3.7 ps       +1.6 ps
+clock skew at registers (sign-off)          43.3 ps       54.7 ps
+port register skew (limit 41.7 ps)          19.9 ps       30.8 ps
+==========================================  ============  ============
+
+The power and every macro path are estimates, since the SRAM views are typical only. Hold now
+keeps 1.6 ps at sign-off against the flow's 2 ps margin, so the flow reads that end 2.4 ps higher
+than sign-off does, inside the 3.5 ps that ``make hold-compare`` found at sign-off's 20 worst
+fast-corner ends of run 6 (flow minus sign-off from -0.1 to +3.5 ps, the most on a path from
+``scan_in[4]``). The port register skew grew with the lead of the fill input registers and stays
+inside the limit. The shift setup figure changed its worst path: in run 4 it was the reset
+recovery of ``rst_n``, in run 6 it is a crossing under its 800 ps bound.
+
+What was not checked
+--------------------
+
+Each stage's slack before repair comes from that stage's own estimates (placement parasitics at the
+tree, global routes on the route stage, extraction for the ECO), not from sign-off. The buffers of a
+stage are found by name in the next stage's DEF, so a buffer that a later repair removed and put
+back under the same name would count once, under the earlier stage.

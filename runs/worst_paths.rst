@@ -1,8 +1,9 @@
 Worst paths and path classes of the signed-off layout
 ======================================================
 
-The figures here are taken from the layout of commit 46228b7 as timed by the
-fourth sign-off run, and they will be taken again on the next layout.
+The figures here are those of the layout of commit cc6bc2a as timed by sign-off
+run 6, the recorded whole run on which release 1.0 rests (``make path-report``
+inside ``make signoff``). The release run repeated them on the same layout.
 
 ``make path-report`` runs flow/path_report.tcl once for each mode and corner
 (function at SS and FF, shift at SS and FF). Each session reads sign-off's own
@@ -24,17 +25,18 @@ Agreement with sign-off
 The script compares its worst slack of each analysis with the least slack in
 sign-off's setup.rpt or hold.rpt and stops if they are more than 1 ps apart.
 Note that the first path in sign-off's setup.rpt at SS in function mode is the
-worst of the path delay group (``rst_n``, +106.4 ps), not the worst overall.
+worst of another path group (a crossing under its bound, +327.0 ps), not the
+worst overall.
 
 ===================  ===========  ========  =====
 Analysis             This report  Sign-off  Apart
 ===================  ===========  ========  =====
-function, setup, SS  +47.6        +47.8     0.24
-function, hold, FF   +3.6         +3.7      0.07
-shift, setup, SS     +106.3       +106.4    0.08
-shift, hold, SS      +12.1        +12.0     0.05
-shift, setup, FF     +395.9       +395.8    0.06
-shift, hold, FF      +3.6         +3.7      0.07
+function, setup, SS  +55.8        +56.0     0.16
+function, hold, FF   +1.6         +1.6      0.03
+shift, setup, SS     +327.0       +327.0    0.03
+shift, hold, SS      +6.3         +6.2      0.10
+shift, setup, FF     +517.5       +517.6    0.06
+shift, hold, FF      +1.6         +1.6      0.03
 ===================  ===========  ========  =====
 
 The five worst paths of every analysis are sign-off's five, in the same order,
@@ -42,73 +44,76 @@ each within 0.3 ps. Two differences between the layout tool's timer and
 sign-off's showed up on the way.
 
 * The layout tool adds a delay where two inputs of one cell switch together.
-  On the look-ahead path from ``control.slot_table.tag_valid[13]`` the net of
-  ``_045077_/Y`` drives both A2 and B1 of ``_045079_`` (AO33x2), which costs
-  8.4 ps more there. Sign-off's timer has no such term, so the layout tool's
-  hooks turn it off for this report. With it left on, ranks 3 to 5 of the
-  function setup list are three look-ahead paths at +50.6 to +51.3 ps, and
-  the look-ahead class reads +50.6 ps.
+  On the layout of run 4 a look-ahead path had one net on both A2 and B1 of
+  an AO33x2, which cost 8.4 ps more there. Sign-off's timer has no such
+  term, so the layout tool's hooks turn it off for this report.
 * Output delays count from a reference pin at the mean clock arrival. For
   setup the layout tool takes that pin's early arrival and credits the common
   clock path, while sign-off's timer takes its late arrival, and for hold the
-  other way round. Every output port path comes out about 22 ps tighter here
-  (``cons3_error`` setup +98.8 against +121.0 ps, ``cons3_data[107]`` hold
-  +25.4 against +46.6 ps). No setting of the layout tool changes this, so the
+  other way round. Every output port path comes out 20 to 40 ps tighter
+  here (``cons2_error`` setup +77.9 against +114.3 ps, ``cons3_data[37]``
+  hold +16.7 against +36.0 ps). No setting of the layout tool changes this, so the
   script prints sign-off's slack beside its own wherever sign-off's worst path
   to the same end has the same start. Input delays agree.
 
 Five worst paths
 ----------------
 
-Function mode, setup at SS. The event totals and the slot recycle loop lead.
+Function mode, setup at SS. The look-ahead's window shift and the slot
+recycle loop lead.
 
 ====  ======  ==========================================  ========================================
 Rank  Slack   Start                                       End
 ====  ======  ==========================================  ========================================
-1     +47.6   control.event_collect.tile_done_held        control.event_collect.tiles_fetched[28]/D
-2     +49.0   control.event_collect.pair_hit_held[5]      control.event_collect.hits[11]/D
-3     +53.4   control.slot_table.hit_pending[0]           control.window.words[47]/D
-4     +53.9   control.slot_table.hit_pending[0]           control.window.words[54]/D
-5     +55.6   control.event_collect.pair_hit_held[5]      control.event_collect.hits[15]/D
+1     +55.8   control.window.words[40]                    control.window.words[64]/D
+2     +57.7   control.window.words[40]                    control.window.words[14]/D
+3     +59.5   control.slot_table.use_count[0]             control.slot_table.tags[138]/D
+4     +59.8   control.slot_table.use_count[0]             control.slot_table.tags[139]/D
+5     +60.3   control.slot_table.use_count[0]             control.slot_table.tags[140]/D
 ====  ======  ==========================================  ========================================
 
 Function mode, hold at FF. Shift mode at FF gives the same five paths and
 slacks, because hold does not depend on the period and both modes time the
-scan inputs.
+scan inputs. Four of the five are scan hops between two leaves of the tree
+that the reorder of the chains could not avoid.
 
 ====  ======  ==========================================  ========================================
 Rank  Slack   Start                                       End
 ====  ======  ==========================================  ========================================
-1     +3.6    scan_in[4]                                  count_sync.held_tiles_fetched[2]/SI
-2     +5.5    scan_in[2]                                  control.index_queue.intake_data[36]/SI
-3     +5.7    scan_in[0]                                  fill.input_slice0.q[120]/SI
-4     +6.4    port2.output_slice3.q[97]                   port2.output_slice0.q[0]/SI
-5     +6.7    control.slot_table.marked[15]               control.slot_table.use_count[41]/SI
+1     +1.6    port3.station_slice0.q[108]                 bank1.read_slice1.q[12]/SI
+2     +2.1    crossbar_slice0.bank_ports[5]               crossbar_slice0.port2.q[101]/SI
+3     +2.1    bank0.read_slice2.q[8]                      crossbar_slice2.port2.q[0]/SI
+4     +2.2    port0.station_slice1.q[68]                  port1.station_slice1.q[119]/SI
+5     +2.4    scan_in[4]                                  count_sync.held_tiles_fetched[2]/SI
 ====  ======  ==========================================  ========================================
 
 Shift mode, setup. At 10 ns the core paths have over 7 ns to spare, and the
-worst are the reset input's recovery paths under their 800 ps bound.
+worst are a crossing and the reset input's recovery paths under their 800 ps
+bound.
 
-====  ==========  ==========  ==========  =========================================
-Rank  Slack, SS   Slack, FF   Start       End
-====  ==========  ==========  ==========  =========================================
-1     +106.3      +395.9      rst_n       east_gate_reset_sync.rst_n_out/RESETN
-2     +106.3      +395.9      rst_n       east_gate_reset_sync.meta/RESETN
-3     +242.5      +475.7      rst_n       north_gate_reset_sync.meta/RESETN
-4     +242.5      +475.7      rst_n       north_gate_reset_sync.rst_n_out/RESETN
-5     +250.7      +487.0      rst_n       west_gate_reset_sync.rst_n_out/RESETN
-====  ==========  ==========  ==========  =========================================
+====  ==========  ==========  ============================  =========================================
+Rank  Slack, SS   Slack, FF   Start                         End
+====  ==========  ==========  ============================  =========================================
+1     +327.0      n/a         apb.base[16]                  control.fetch.tile_base_carried[11]/D
+2     +330.1      +517.5      rst_n                         east_gate_reset_sync.rst_n_out/RESETN
+3     +330.2      +517.6      rst_n                         east_gate_reset_sync.meta/RESETN
+4     +332.1      +525.5      rst_n                         north_gate_reset_sync.rst_n_out/RESETN
+5     +332.1      +525.5      rst_n                         north_gate_reset_sync.meta/RESETN
+====  ==========  ==========  ============================  =========================================
+
+At FF the fifth is ``west_gate_reset_sync.meta`` at +540.4 ps, and the
+crossing is not among the five.
 
 Shift mode, hold at SS.
 
 ====  ======  ==========================================  ========================================
 Rank  Slack   Start                                       End
 ====  ======  ==========================================  ========================================
-1     +12.1   scan_in[5]                                  crossbar_slice1.port3.q[69]/SI
-2     +12.8   scan_in[2]                                  control.index_queue.intake_data[36]/SI
-3     +13.7   scan_in[4]                                  count_sync.held_tiles_fetched[2]/SI
-4     +19.5   scan_in[0]                                  fill.input_slice0.q[120]/SI
-5     +22.5   crossbar_slice2.port2.q[104]                port2.station_slice1.q[9]/SI
+1     +6.3    scan_in[1]                                  fill.station_slice0.q[11]/SI
+2     +7.0    scan_in[2]                                  control.index_queue.intake_data[36]/SI
+3     +8.2    scan_in[4]                                  count_sync.held_tiles_fetched[2]/SI
+4     +8.9    m_axi_rlast                                 control.event_collect.event_early_last/D
+5     +10.4   crossbar_slice2.port0.q[82]                 port2.station_slice1.q[90]/SI
 ====  ======  ==========================================  ========================================
 
 Path classes
@@ -124,28 +129,28 @@ estimate, as no run was made at that period.
 ==================================  ======  ======  ===============================================================================  =========
 Class                               Setup   Hold    Worst setup path                                                                 At 758 ps
 ==================================  ======  ======  ===============================================================================  =========
-slot recycle loop                   +53.4   +112.3  control.slot_table.hit_pending[0] to control.window.words[47]                    -21.9
-look-ahead compare and allocation   +57.7   +27.5   control.slot_table.tags[35] to control.window.words[182]                         -17.6
-macro read to bank read register    +553.5  +107.2  bank0.slice2.macro/rd_out[89] to bank0.read_slice2.q[89]                         +478.2
-crossbar and stations               +234.4  +11.2   port3.station_slice0.q[72] to port3.output_slice0.q[72]                          +159.1
-port output register to pin         +98.8   +25.4   port3.out_error to cons3_error                                                   +23.5
-AXI input register to fill station  +599.6  +12.4   fill.input_slice3.q[78] to fill.station_slice3.q[78]                             +524.3
-fill station to macro               +231.4  +11.6   fill.write_bank[0] to bank0.slice0.macro/ce_in                                   +156.1
-credit inputs                       +71.8   +26.9   cons3_credit to control.delivery.credit_ok[3]                                    -3.5
-crossings, pclk to clk              +328.1  none    apb.base[16] to control.fetch.tile_base_carried[11]                              +328.1
-crossings, clk to pclk              +660.9  none    count_sync.held_tiles_fetched[16] to count_sync.tiles_fetched_copy[16]           +660.9
-event and hit totals                +47.6   +27.8   control.event_collect.tile_done_held to control.event_collect.tiles_fetched[28]  -27.7
-whole design                        +47.6   +3.6    as event and hit totals                                                          -27.7
+slot recycle loop                   +59.5   +114.6  control.slot_table.use_count[0] to control.slot_table.tags[138]                  -15.8
+look-ahead compare and allocation   +55.8   +27.6   control.window.words[40] to control.window.words[64]                             -19.5
+macro read to bank read register    +556.6  +107.2  bank1.slice2.macro/rd_out[90] to bank1.read_slice2.q[90]                         +481.3
+crossbar and stations               +234.4  +7.4    crossbar_slice2.bank_ports[7] to crossbar_slice2.port3.q[23]                     +159.1
+port output register to pin         +77.9   +16.7   port2.out_error to cons2_error                                                   +2.6
+AXI input register to fill station  +615.2  +4.7    fill.input_slice1.q[49] to fill.station_slice1.q[49]                             +539.9
+fill station to macro               +262.3  +14.2   fill.write_bank[0] to bank0.slice0.macro/addr_in[2]                              +187.0
+credit inputs                       +93.1   +25.9   cons2_credit to control.delivery.credits[14]                                     +17.8
+crossings, pclk to clk              +327.0  none    apb.base[16] to control.fetch.tile_base_carried[11]                              +327.0
+crossings, clk to pclk              +652.5  none    count_sync.held_hits[12] to count_sync.hits_copy[12]                             +652.5
+event and hit totals                +66.3   +29.9   control.event_collect.pair_hit_held[5] to control.event_collect.hits[15]         -9.0
+whole design                        +55.8   +1.6    as look-ahead compare and allocation                                             -19.5
 ==================================  ======  ======  ===============================================================================  =========
 
-Sign-off's own slack for the port output class is +121.0 ps for setup and
-+46.6 ps for hold on the same paths (see above), which leaves +45.7 ps at
+Sign-off's own slack for the port output class is +114.3 ps for setup and
++36.0 ps for hold on the same paths (see above), which leaves +39.0 ps at
 758 ps. Every other figure is within 1 ps of sign-off's slack at the same end
 and start. The crossings have no hold check (false path) and their 800 ps bound
-does not follow the period. If the bound is brought below a 758 ps period, say
-to 750 ps, they keep +278 and +611 ps. The event and hit totals are not one of
-the design's named path classes, but they hold its worst path, so they are
-listed.
+does not follow the period. The event and hit totals are not one of the
+design's named path classes; they held the worst path of run 4 and are kept in
+the list. The AXI class's hold (+4.7 ps) is the price of the fill input
+registers' earlier clock (hold repair record).
 
 The patterns, as the script prints them, are these.
 
@@ -208,42 +213,35 @@ miss when no slot is free. Its worst path to the tag writes alone is
 Toward 1.32 GHz
 ---------------
 
-The limiting class is the event and hit totals, which would miss a 758 ps
-period by 28 ps. Its worst path is the 32-bit increment of the tiles-fetched
-total. ``tile_done_held`` drives four loads and 22.5 fF, and its output reaches
-the first gate after 21.9 ps of wire with a 99 ps edge. Then follow 15 levels
-of OR, AND and NOR carry logic, every cell LVT, 614 ps from Q to D in all.
-The clock costs another 41 ps. The launching flop hangs under ``clkbuf_4_1_0``
-(326.3 ps, late) and the capturing one under ``clkbuf_4_9_0`` (278.3 ps,
-early), and the two branches share only the root buffer, so pessimism removal
-gives back just 7.0 ps. Any of three changes would cover the 28 ps. In the SS
-Liberty views, SLVT cells of these types are about 17% faster than LVT, which
-is about 100 ps on this chain, and SLVT stands at 4.1% of the cells against a
-limit of 25%. A stronger driver on ``tile_done_held`` would cut its 83 ps
-clock to output and the 22 ps of slow edge to the first gate. Placing the
-counter's flops under one branch of the tree would let pessimism removal take
-back most of the 41 ps. The hits total (+49.0 ps) has the same form and takes
-the same fixes.
+The limiting class is the look-ahead compare and allocation, which would miss
+a 758 ps period by about 20 ps; the slot recycle loop follows at 16 ps. The
+worst path starts at ``control.window.words[40]``, one lane's index in the
+window, and ends at the window's shift (``control.window.words[64]``). It has
+24 cells and 652 ps from Q to D after 68.6 ps of clock to output, and only
+about 25 ps of it is wire. The first six cells (an inverter, a
+rebuffer that fans the index out to 14 compares, XOR2, AO221, NOR2 and AND4,
+about 170 ps) compare the lane with a slot tag. Then follow the lane and slot
+reductions and the choice of the window's next words (AND4, OAI21, AOI22 and
+AO332 stages). The clock costs 14 ps: the launching flop is clocked at
+326.5 ps under ``clkbuf_leaf_95`` and the capturing one at 286.9 ps under
+``clkbuf_leaf_103``, and the two branches part below ``clkbuf_4_0_0``, so
+pessimism removal gives back 25.6 of the 39.6 ps.
 
-Among the named classes the slot recycle loop is the tightest, 22 ps short of
-758 ps, and it cannot take another register, because the requirements fix it
-at one cycle. Its worst path runs from ``hit_pending[0]`` through the count of
-pending hits on a slot, the free test, the any-free flag and the look-ahead's
-stop into the window's shift (``control.window.words[47]``). It has 24 cells
-and 644 ps from Q to D, of which only about 15 ps is wire, after 65 ps of clock
-to output. The clock costs 20.6 ps (launch at 324.0 ps late under
-``clkbuf_4_1_0``, capture at 285.1 ps early under ``clkbuf_4_0_0``, 18.3 ps
-given back). The path is deep rather than long. Its first 190 ps (up to
-``_045323_``) add up the pending hits on a slot through three XNOR2 in series,
-although the free test needs only to know that no pending hit names the slot.
-An OR of the decoded lane matches gives that in about three levels, and we
-estimate that it would save about half of those 190 ps. That is an RTL change,
-and the RTL is frozen. Within the layout, the path's ten LVT cells (268 ps)
-would gain about 45 ps as SLVT, which covers the 22 ps. The look-ahead class
-(18 ps short) shares the window end and would gain from the same swap. The
-credit inputs (4 ps short) lose 48 ps because ``control.delivery.credit_ok[3]``
-is clocked that much ahead of the mean arrival that the 450 ps input budget
-counts from, so a later clock on the credit registers would do there.
+The layout alone would not give the 10%. The five cells of the compare are
+LVT, and as SLVT (about 17% faster in the SS views) they would gain about
+23 ps; the rest of the path is SLVT already. Putting the window's registers
+under one branch of the tree would take back most of the 14 ps of clock. That
+is about 37 ps of the 76 ps that 1.32 GHz takes from every path. The rest needs
+the RTL. The compare of the window's lanes against the slot tags can be made a
+cycle earlier, from the words that the window will hold, and registered as a
+hit vector, with a bypass for the one tag that the allocation writes in the
+same cycle; that takes the first six cells (about 170 ps) out of this path. A
+look-ahead of 4 instead of 6, which the requirements allow, would shorten the
+reductions too (13 ps at placement in the look-ahead trial). The slot recycle
+loop's path (``use_count[0]`` to ``tags[138]``) is fixed at one cycle by the
+requirements and would need the same kind of change to the free test, which
+adds up the pending hits on a slot where an OR of the lane matches would do.
+The RTL is frozen, so none of this is done.
 
 Not run
 -------
