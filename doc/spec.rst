@@ -254,7 +254,9 @@ output is inverted). The synchronizer flip-flops are non-scan cells with an asyn
 flip-flops are stitched by location into 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 14 shift on ``clk`` and chain 15 on ``pclk``, and no chain ends on the first stage of a
 synchronizer. With about 10,500 flip-flops the ``clk`` chains are about 700 long, so one load at the
-100 MHz shift clock takes about 7 us.
+100 MHz shift clock takes about 7 us. Once the clock tree is built, each chain is reordered so that
+flops on one leaf of the tree that lie near each other on the chain follow each other, because a
+shift hop between two leaves sees their skew in its hold check.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``kvg_clock_gate``. There is one per
 128-bit data register group, enabled by that group's load, and one per macro clock, enabled by the
@@ -383,8 +385,9 @@ registers are left to the placer, which puts them in the south-west beside the s
 their paths reach; their pins stay on the upper part of the west edge, well inside the 4 ns budget.
 
 At 56% the strips are only about a quarter full of cells, because the macros take most of the
-utilization. The room goes to the wide buses, the repair and hold buffers (about five per macro input
-for the 50 ps hold) and the stations.
+utilization. The room goes to the wide buses, the repair and hold buffers and the stations. The macro
+clock lead covers the macros' 50 ps hold, so the macro inputs need no hold buffers in the end; the
+channel mouths keep the room that was planned for them.
 
 Pins
 ~~~~
@@ -533,7 +536,9 @@ uncertainty and the derate leave the following for the path between a port regis
 
 Every path between ``clk`` and ``pclk`` is bounded at 800 ps. Hold is checked at the fast corner with
 8 ps of uncertainty, and the macros' 50 ps hold is met by the clock lead and, where that is short, by
-hold buffers next to the macro pins.
+hold buffers next to the macro pins. The AXI read data's hold counts from the mean clock arrival of
+the port registers, so the clock gates of the fill input registers are fed from higher up the tree
+until those registers are clocked no later than the mean of all registers at the slow corner.
 
 
 Size estimate

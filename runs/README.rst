@@ -143,3 +143,53 @@ run.
      - 0
      - 7,974
      - 51,140
+   * - Input register lead trial (``hold_repair.rst``)
+     - f5ca40e
+     - routed, GDS (flow)
+     - +45.1
+     - 0
+     - +2.2
+     - 0
+     - n/a
+     - 7,670
+     - 46,918
+   * - Fifth sign-off, hold repair (``fifth_signoff.rst``)
+     - 3dc300a
+     - SIGNOFF PASS
+     - +44.5
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 7,742
+     - 46,842
+   * - Crossbar strip trial (``crossbar_strip_trial.rst``)
+     - 3dc300a
+     - placement, stopped
+     - -3.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,864
+     - 50,890
+   * - Sixth sign-off, recorded (``fifth_signoff.rst``)
+     - cc6bc2a
+     - SIGNOFF PASS
+     - +56.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,715
+     - 46,545
+   * - Release run (``release.rst``)
+     - @RELEASE@
+     - SIGNOFF PASS at the release bars
+     - +56.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,715
+     - 46,545
