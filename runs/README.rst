@@ -184,7 +184,7 @@ run.
      - 7,715
      - 46,545
    * - Release run (``release.rst``)
-     - @RELEASE@
+     - 0838c48
      - SIGNOFF PASS at the release bars
      - +56.0
      - 0
