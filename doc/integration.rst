@@ -234,20 +234,21 @@ own clock, so each slack gives one arc value: setup and hold at the inputs, late
 clock-to-output at the outputs. Of the 5,610 values on 2,805 ports, 5,570 are timed on both sides and
 40 on neither. The block keeps its derates, and the view is timed once as written and once under the
 mode's global derates. The reports
-(``build/kvg/handoff/compare/kvg_CORNER.rpt``) list every port. On the views of the signed-off
-layout (commit 46228b7) the largest differences, view minus block, were:
+(``build/kvg/handoff/compare/kvg_CORNER.rpt``) list every port. On the views of release 1.0
+(commit 0838c48, built by the release run's ``make handoff``) the largest differences, view minus
+block, were:
 
 =========  =======================  =======================  ====================
 Corner     view as written          view with 5% OCV         inputs, either pass
 =========  =======================  =======================  ====================
-slow       -29.30 ps (apb_pready)   +0.88 ps                 +0.31 ps
-typical    -21.65 ps (apb_pready)   +0.53 ps                 +0.14 ps
-fast       -17.05 ps (apb_pready)   +0.57 ps                 +0.08 ps
+slow       -29.68 ps (apb_pready)   -0.93 ps                 +0.20 ps
+typical    -21.97 ps (apb_pready)   -0.59 ps                 +0.11 ps
+fast       -17.30 ps (apb_pready)   -0.57 ps                 +0.08 ps
 =========  =======================  =======================  ====================
 
 The reset inputs are left out of that table. In the block, ``rst_n`` and ``presetn`` are bounded by
 ``set_max_delay -ignore_clock_latency``, while the view holds a recovery check against the clock
-with the tree's latency folded in, so under the same bound the view reads 147 to 241 ps (``rst_n``)
-and 93 to 144 ps (``presetn``) looser than the block. At the top these two ports should be timed by
+with the tree's latency folded in, so under the same bound the view reads 146 to 239 ps (``rst_n``)
+and 92 to 143 ps (``presetn``) looser than the block. At the top these two ports should be timed by
 the view's own checks. There is no Liberty view of the shift mode. The views have not yet been used in
 a top, and flat timing of the block inside a top has not been run.
