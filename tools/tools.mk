@@ -22,6 +22,10 @@ SYNTH_SCRIPTS = tools/synth.tcl
 PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# The functional ECO adds hooks of its own: $(ECO_PNR_RUN) SCRIPT
+ECO_HOOKS := tools/eco_hooks.tcl
+ECO_PNR_RUN = ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN)
+
 # Equivalence reference: $(REF_RUN) OUTPUT RTL_FILES
 REF_RUN = gatesyn ref --top kvg \
     --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
