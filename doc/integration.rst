@@ -127,10 +127,11 @@ memory, it must clear the enable, wait until STATUS.busy reads 0, and set the en
 sequencer sends that index again. Re-entering the enabled state clears every tag. Without that
 sequence the block can deliver the old copy of the tile, and nothing reports it.
 
-After an error, STATUS shows which kind occurred and ERROR_INDEX holds the index of the most recent
-marked tile. Writing 1 to a status bit clears it. The arrays also see the error directly, as
-``consN_error`` on the last beat of the marked tile. TILES_FETCHED and HITS are copies of the core's
-totals, at most 40 ``pclk`` cycles old.
+After an error, STATUS shows which kinds occurred and ERROR_INDEX holds the index of the first tile
+marked since STATUS bits 1 to 3 were last all 0. Writing 1 to a status bit clears it, and software
+should clear bits 1 to 3 together once it has read ERROR_INDEX, so that the next fault is recorded.
+The arrays also see the error directly, as ``consN_error`` on the last beat of the marked tile.
+TILES_FETCHED and HITS are copies of the core's totals, at most 40 ``pclk`` cycles old.
 
 
 Hand-off views

@@ -428,11 +428,19 @@ Where requests meet
      - the core enters the enabled state only once it is idle. STATUS.busy stays 1 meanwhile
    * - a write of one to a STATUS bit and a new event for that bit in the same ``pclk`` cycle
      - the event wins and the bit reads 1 afterwards. Bits written with 0 are unchanged
-   * - several tile events before one is reported
-     - their flags are ORed and ERROR_INDEX holds the index of the most recent marked tile
+   * - several tile events before software reads STATUS
+     - their flags are ORed, and ERROR_INDEX holds the index of the first tile marked while STATUS
+       bits 1 to 3 were all 0 (see Error reports)
+   * - a write of one to STATUS bits and a report taken into STATUS at the same ``pclk`` edge
+     - the report's flags are set after the edge and the written bits that the report does not
+       carry are cleared. ERROR_INDEX takes the report's index if the report carries a tile flag and
+       no bit of 1 to 3 stays set from before the edge
+   * - a tile marked while a report is in flight
+     - the tile goes into the next report, which is sent once the handshake of the first has ended.
+       It changes ERROR_INDEX only if STATUS bits 1 to 3 are all 0 when that report is taken
    * - an error event in flight when ``presetn`` is asserted, or raised while it is low
-     - reported after ``presetn`` ends. An event already reported may be reported a second time
-       (the order is free)
+     - reported after ``presetn`` ends, taken into STATUS at edge 6 at the earliest, and ERROR_INDEX
+       takes its index. An event already reported may be reported a second time (the order is free)
    * - an error event raised less than 40 ``pclk`` cycles before ``rst_n`` is asserted
      - may be reported or lost. ``rst_n`` itself never creates an event
 
@@ -535,7 +543,8 @@ after ``presetn`` falls until a transfer after the release loads them.
      - [15:0]
      - RO
      - 0
-     - index of the most recent marked tile reported. Not cleared by the W1C bits
+     - index of the first tile marked while STATUS bits 1 to 3 were all 0. Not cleared by the W1C
+       bits
    * - 0x010
      - TILES_FETCHED
      - [31:0]
@@ -562,6 +571,32 @@ plus the number of ARs equals the number of jobs, and TILES_FETCHED equals the n
 STATUS.busy, the error bits, ERROR_INDEX and the counter copies reach the APB side through
 synchronizers and handshakes. Each reflects an event or a change of the core within 40 ``pclk``
 cycles, and the testbench waits that long before it compares them.
+
+
+Error reports
+-------------
+
+The core collects its error events (the three tile flags, stray beats and credit overflows) into
+reports, and only one report is in flight to the APB side at a time. A report holds every event
+raised since the previous report was sent, and its index is that of the first tile marked in it. The
+core sends a report in the cycle after it holds an event, or once the handshake of the report in
+flight has ended, which takes up to about 8 ``pclk`` cycles. A report is taken into STATUS at one
+``pclk`` edge: its flags are ORed into STATUS at that edge, and ERROR_INDEX is loaded with its index
+at the same edge if both of these hold:
+
+* the report carries at least one of the three tile flags;
+* none of STATUS bits 1 to 3 stays set after the edge from before it. A bit that a write completing
+  at the same edge clears does not stay set.
+
+ERROR_INDEX therefore names the first marked tile of a group of faults, and it is loaded again only
+after software has cleared bits 1 to 3. For example, a burst returned with RRESP SLVERR marks tile
+0x0012, and a later burst with RLAST on beat 10 marks tile 0x0034 before software reads. STATUS then
+reads 0x6 (resp_error and early_last) and ERROR_INDEX reads 0x0012, whether the two tiles came in one
+report or in two. After software writes 0xE to STATUS, the next marked tile loads ERROR_INDEX again.
+A report that carries only stray_beat or credit_overflow flags never changes ERROR_INDEX.
+
+Release 1.0 loaded ERROR_INDEX from every report with a tile flag and kept the last marked tile of
+a report, so it named the most recent marked tile.
 
 
 Resets
@@ -604,18 +639,23 @@ are the rising edges of the reset's own clock after the reset input rises.
        register's value, as any other read. A write takes effect when it completes
 
 ``rst_n`` alone clears the core: queue, steps, tags, use counts, credits, outstanding reads, the counter
-totals and pending events. The APB registers keep their values, so a block whose CTRL.enable is still
-1 re-enters the enabled state once the synchronized enable is seen, with the BASE held in the
-register. Bursts in flight are not delivered. The router, sequencer and arrays share ``rst_n``, so
-they drop them too. The APB side runs on through a core reset, and STATUS.busy and the counter
-copies show the reset within 40 ``pclk`` cycles.
+totals and pending events. The APB registers keep their values, STATUS and ERROR_INDEX included, so
+a block whose CTRL.enable is still 1 re-enters the enabled state once the synchronized enable is
+seen, with the BASE held in the register. Bursts in flight are not delivered. The router, sequencer
+and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
+STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles. The first event after
+the release starts a new report. An event at edge 3 itself can only be a stray beat or a dropped
+credit pulse, which sets its STATUS bit and leaves ERROR_INDEX unchanged.
 
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The
 core's totals are not cleared, so TILES_FETCHED and HITS read 0 at first and the core's totals again
-within 40 ``pclk`` cycles. Events that were pending are reported after ``presetn`` ends. The core
-runs on through an APB reset, and ``idx_ready`` falls within about 20 core cycles after ``presetn`` is
-asserted, when the core sees the enable fall. Words taken before that are delivered.
+within 40 ``pclk`` cycles. Events that were pending or in flight are reported after ``presetn`` ends,
+and the first report is taken into STATUS at edge 6 at the earliest. A read whose setup phase ends
+at edge 6 still shows STATUS and ERROR_INDEX as 0. Since STATUS is 0 until then, the first report
+after the release with a tile flag loads ERROR_INDEX. The core runs on through an APB reset, and
+``idx_ready`` falls within about 20 core cycles after ``presetn`` is asserted, when the core sees the
+enable fall. Words taken before that are delivered.
 
 
 Testbench figures

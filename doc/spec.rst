@@ -222,7 +222,10 @@ sequencer sends that index again (see the integration notes, section Software).
 
 Error events (the three tile flags, stray beats and credit overflows, with the index of the marked
 tile) are collected in the core into a pending set and sent to the ``pclk`` domain through a
-four-phase handshake, and the core holds their data until the handshake completes. The APB side
+four-phase handshake, and the core holds their data until the handshake completes. The pending set
+keeps the index of its first marked tile, and the APB side loads ERROR_INDEX only while no tile
+error bit of STATUS is set, so ERROR_INDEX names the first fault of a group (release 1.1, made as an
+ECO on the routed database of release 1.0). The APB side
 requests copies of the two core totals (tiles fetched and hits) through a second four-phase
 handshake, continuously, so the copies are at most some tens of ``pclk`` cycles old.
 
