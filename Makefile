@@ -112,15 +112,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	test -s $@
 
 # Hand-off views
-# Each corner's Liberty view is written in a session of its own, together with
-# that corner's SPEF. The slow session also writes the abstract and the copies of
-# the routed netlist and GDS, and each mode's constraints come from a session of
-# their own after it. The SPEF files are left out of the prerequisites, since
-# they are written before the Liberty views, and the read-back check covers them.
+# Each corner's session extracts the routed block into that corner's SPEF, and
+# the slow session also writes the abstract and the copies of the routed netlist
+# and GDS. Each mode's constraints come from a session of their own on the slow
+# SPEF, and each Liberty view kvg_MODE_CORNER.lib from a session of its own on
+# its corner's SPEF. Shift is timed at the sign-off corners only.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kvg.lef kvg.v kvg.gds $(foreach mode,$(HANDOFF_MODES),kvg_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).lib))
+HANDOFF_SHIFT_CORNERS := slow fast
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),kvg_func_$(corner)) $(foreach corner,$(HANDOFF_SHIFT_CORNERS),kvg_shift_$(corner))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kvg.lef kvg.v kvg.gds $(foreach mode,$(HANDOFF_MODES),kvg_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).spef) $(addsuffix .lib,$(HANDOFF_LIBS)))
 
 HANDOFF_BLOCK := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
 
@@ -131,37 +133,52 @@ handoff: $(HANDOFF_DIR)/views.checked
 $(BUILD_DIR)/handoff_%.inputs: $(BUILD_DIR)/final.gds FORCE
 	$(call inputs,handoff_$*,$(HANDOFF_BLOCK) $(CONSTRAINTS) $(FLOW_COMMON) flow/handoff.tcl tools/tools.mk,$(PNR_VERSION) $(PNR_RUN))
 
-$(HANDOFF_DIR)/kvg_%.lib: $(BUILD_DIR)/handoff_%.inputs
-	rm -f $(HANDOFF_DIR)/kvg_$*.lib $(HANDOFF_DIR)/kvg_$*.spef
+$(HANDOFF_DIR)/kvg_%.spef: $(BUILD_DIR)/handoff_%.inputs
+	rm -f $@
 	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
-	test -s $(HANDOFF_DIR)/kvg_$*.lib && test -s $(HANDOFF_DIR)/kvg_$*.spef
-
-$(HANDOFF_DIR)/kvg.lef $(HANDOFF_DIR)/kvg.v $(HANDOFF_DIR)/kvg.gds: $(HANDOFF_DIR)/kvg_slow.lib
 	test -s $@
 
+$(HANDOFF_DIR)/kvg.lef $(HANDOFF_DIR)/kvg.v $(HANDOFF_DIR)/kvg.gds: $(HANDOFF_DIR)/kvg_slow.spef
+	test -s $@
+
+# $(call handoff_lib,MODE,CORNER) writes kvg_MODE_CORNER.lib.
+define handoff_lib
+rm -f $(HANDOFF_DIR)/kvg_$(1)_$(2).lib
+BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) MODE=$(1) CORNER=$(2) $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(1)_$(2).log
+test -s $(HANDOFF_DIR)/kvg_$(1)_$(2).lib
+endef
+
+$(HANDOFF_DIR)/kvg_func_%.lib: $(HANDOFF_DIR)/kvg_%.spef
+	$(call handoff_lib,func,$*)
+
+$(HANDOFF_DIR)/kvg_shift_%.lib: $(HANDOFF_DIR)/kvg_%.spef
+	$(call handoff_lib,shift,$*)
+
 # A mode's constraints are timed with the slow SPEF.
-$(HANDOFF_DIR)/kvg_%.sdc: $(HANDOFF_DIR)/kvg_slow.lib
+$(HANDOFF_DIR)/kvg_%.sdc: $(HANDOFF_DIR)/kvg_slow.spef
 	rm -f $@
 	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) MODE=$* $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
 	test -s $@
 
 # Every view must exist and be non-empty, the LEF must have both supply pins on
-# M9 under the bumps, each SDC must hold SDC commands alone, and the LEF and each
-# Liberty view must parse in a fresh session and list the same pins.
+# M9 under the bumps, each SDC must hold SDC commands alone, the LEF and each
+# Liberty view must parse in a fresh session and list the same pins, and each
+# Liberty view must state its derates.
 $(HANDOFF_DIR)/views.checked: $(HANDOFF_VIEWS) flow/handoff.tcl
 	rm -f $@
 	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=1 $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_check.log
 	touch $@
 
-# The read-back check must reject a LEF cut in half, a LEF without its VDD pin
-# and an SDC that sources a file. $(call handoff_bad,CASE,VIEW) links every view
-# but VIEW into $(HANDOFF_BAD_DIR)/CASE, where the recipe then writes the bad VIEW.
+# The read-back check must reject a LEF cut in half, a LEF without its VDD pin,
+# an SDC that sources a file, a Liberty view cut in half and one without its
+# derates. $(call handoff_bad,CASE,VIEW) links every view but VIEW into
+# $(HANDOFF_BAD_DIR)/CASE, where the recipe then writes the bad VIEW.
 HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
 
 define handoff_bad
 rm -rf $(HANDOFF_BAD_DIR)/$(1)
 mkdir -p $(HANDOFF_BAD_DIR)/$(1)
-for view in $(filter-out $(2),$(notdir $(HANDOFF_VIEWS))) $(foreach corner,$(HANDOFF_CORNERS),kvg_$(corner).spef); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$(1)/$$view; done
+for view in $(filter-out $(2),$(notdir $(HANDOFF_VIEWS))); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$(1)/$$view; done
 endef
 
 define handoff_rejects
@@ -183,21 +200,31 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	sed '/^current_design /a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/kvg_func.sdc > $(HANDOFF_BAD_DIR)/sdc_source/kvg_func.sdc
 	$(call handoff_rejects,sdc_source,kvg_func.sdc does not stand alone: invalid command name "source")
 	@echo "hand-off check rejects kvg_func.sdc that sources a file"
+	$(call handoff_bad,cut_lib,kvg_shift_fast.lib)
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/kvg_shift_fast.lib) / 2 )) $(HANDOFF_DIR)/kvg_shift_fast.lib > $(HANDOFF_BAD_DIR)/cut_lib/kvg_shift_fast.lib
+	$(call handoff_rejects,cut_lib,kvg_shift_fast.lib does not parse)
+	@echo "hand-off check rejects the cut kvg_shift_fast.lib"
+	$(call handoff_bad,no_derate,kvg_func_slow.lib)
+	sed '/^  comment : "Delay arcs derated /d' $(HANDOFF_DIR)/kvg_func_slow.lib > $(HANDOFF_BAD_DIR)/no_derate/kvg_func_slow.lib
+	! grep -q 'Delay arcs derated' $(HANDOFF_BAD_DIR)/no_derate/kvg_func_slow.lib
+	$(call handoff_rejects,no_derate,kvg_func_slow.lib carries no derate)
+	@echo "hand-off check rejects kvg_func_slow.lib without its derates"
 
 # Liberty views against the block
-# At each corner the block session times the routed block with that corner's
-# SPEF, and the model session then times the Liberty view alone and compares
-# every port. Both take the function constraints with zero port delays.
+# For each view the block session times the routed block with the corner's SPEF,
+# and the model session then times the view alone and compares every port. Both
+# take the mode's constraints with zero port delays, and the model session fails
+# where view and block differ by more than its tolerance.
 HANDOFF_COMPARE_DIR := $(HANDOFF_DIR)/compare
-HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE_DIR)/kvg_$(corner).rpt)
+HANDOFF_COMPARE := $(addprefix $(HANDOFF_COMPARE_DIR)/,$(addsuffix .rpt,$(HANDOFF_LIBS)))
 
 handoff-compare: $(HANDOFF_COMPARE)
-	@grep -h '^largest .* overall\|^exception' $(HANDOFF_COMPARE)
+	@grep -h '^largest .* overall\|^exception\|checks compared' $(HANDOFF_COMPARE)
 
 $(HANDOFF_COMPARE_DIR)/kvg_%.rpt: $(HANDOFF_DIR)/views.checked $(FLOW_COMMON) flow/handoff_compare.tcl
 	rm -f $@ $(HANDOFF_COMPARE_DIR)/block_$*.txt
-	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* SIDE=block $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_block_$*.log
-	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) CORNER=$* SIDE=model $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_model_$*.log
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIDE=block $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_block_$*.log
+	BUILD_DIR=$(BUILD_DIR) OUT_DIR=$(HANDOFF_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIDE=model $(PNR_RUN) flow/handoff_compare.tcl 2>&1 | tee $(LOG_DIR)/handoff_compare_model_$*.log
 	test -s $@
 
 # Equivalence

@@ -139,9 +139,11 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads them
 back in a fresh session. It first brings the routed block up to date, which reruns only the stages
-whose inputs changed. None of the views is kept in the repository. Every view comes from
-``flow/handoff.tcl``, in a session for each corner (``CORNER``), a session for each mode (``MODE``)
-and the read-back session (``HANDOFF_CHECK``).
+whose inputs changed. None of the views is kept in the repository. ``make handoff
+BUILD_DIR=build/kvg_eco`` writes those of the ECO layout into ``build/kvg_eco/handoff/`` in the same
+way. Every view comes from ``flow/handoff.tcl``, in a session for each corner (``CORNER``), one for
+each mode (``MODE``), one for each Liberty view (``MODE`` and ``CORNER``) and the read-back session
+(``HANDOFF_CHECK``).
 
 .. list-table::
    :header-rows: 1
@@ -169,26 +171,35 @@ and the read-back session (``HANDOFF_CHECK``).
      - function and scan shift mode, timed at SS
      - mode session
      - read back: SDC commands alone, and every object found in ``kvg.v``
-   * - ``kvg_slow.lib``, ``kvg_slow.spef``
-     - SS, 0.63 V, 100 C
-     - slow corner session (``write_timing_model``, ``write_spef``)
-     - read back: the Liberty view parses with the pins of the LEF, the SPEF is present. Both are
-       compared with the block by ``make handoff-compare`` in ``flow/handoff_compare.tcl``
-   * - ``kvg_typical.lib``, ``kvg_typical.spef``
-     - TT, 0.70 V, 25 C
-     - typical corner session
-     - as the slow views
-   * - ``kvg_fast.lib``, ``kvg_fast.spef``
-     - FF, 0.77 V, 0 C
-     - fast corner session
-     - as the slow views
+   * - ``kvg_slow.spef``, ``kvg_typical.spef``, ``kvg_fast.spef``
+     - SS, TT and FF
+     - corner session (``write_spef``)
+     - read back: present
+   * - ``kvg_func_slow.lib``
+     - function mode, SS, 0.63 V, 100 C
+     - view session (``write_timing_model``, then derated)
+     - read back: parses with the pins of the LEF and states its derates. Compared with the block
+       by ``make handoff-compare`` in ``flow/handoff_compare.tcl``
+   * - ``kvg_func_typical.lib``
+     - function mode, TT, 0.70 V, 25 C
+     - view session
+     - as ``kvg_func_slow.lib``
+   * - ``kvg_func_fast.lib``
+     - function mode, FF, 0.77 V, 0 C
+     - view session
+     - as ``kvg_func_slow.lib``
+   * - ``kvg_shift_slow.lib``, ``kvg_shift_fast.lib``
+     - scan shift mode, SS and FF
+     - view session
+     - as ``kvg_func_slow.lib``
 
 The conditions are those of the kit's standard cell library that each corner reads (its process
 corner and its nominal voltage and temperature). The SRAM and register file macros have a typical
 view only, and every corner reads that one, so every arc of the slow and fast views whose path runs
 through a macro is an estimate. The kit has one set of extraction rules, so the three SPEF files hold
 the same parasitics. ``make handoff-check-fails`` shows that the read-back check rejects a LEF cut in
-half, a LEF without its VDD pin and an SDC that sources a file.
+half, a LEF without its VDD pin, an SDC that sources a file, a Liberty view cut in half and a Liberty
+view without its derates.
 
 Supply pins
 ~~~~~~~~~~~
@@ -213,43 +224,78 @@ by less than 3 ps at SS.
 Timing models
 ~~~~~~~~~~~~~
 
+Each mode has one Liberty view a corner, and each view carries the block's 5% OCV. A top reads it as
+a plain library with no derate on the block. At SS in the function mode, for example::
+
+   read_liberty -corner slow kvg_func_slow.lib
+
+Every view holds the cell ``kvg``, so each view must go into a corner or scene of its own. Read into
+the same one, the cell takes its delays from the last view read.
+
+A top that derates its own cells and wires must hold the block's cell at 1.0, or the block's OCV is
+counted twice (about 30 ps on the latest outputs at SS)::
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells kvg_func_slow/kvg]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells kvg_func_slow/kvg]
+
+The timing model keeps the mode's derates in its setup and hold checks but writes its delay arcs
+without them. It writes every clock-to-output arc as two timing groups, the latest delays in one and
+the earliest in the other (the group with an ``sdf_cond``). The view session therefore scales the
+``cell_rise`` and ``cell_fall`` tables of the late group by 1.05 and those of the early group by
+0.95, the mode's global derates as its written SDC states them, and leaves the transitions, the checks
+and the clock tree paths as written. The library's ``comment`` names the two factors, and the
+read-back check rejects a view without it. A timer takes
+the larger of two parallel arcs for setup and the smaller for hold, as both the layout tool's timer and
+OpenSTA do with these views, so one file per mode and corner serves setup and hold alike. We did not
+split each corner into a late view and an early view read with ``-max`` and ``-min``. The pair would
+give the same figures, but either file read on its own would be optimistic for one of the two checks.
+The session stops if an arc lacks its late or its early group.
+
 Each Liberty view is written in a session with only its own corner loaded, because with several
 corners loaded the fast view would get the slow clock-to-output delays. The views are written from a
-copy of the function constraints without the ``set_driving_cell`` lines, since a driving cell on
-``clk`` would add its delay (about 25 ps) to every arc. Exceptions that name a ``-to`` point (the
-bounds on the clock crossings) are left out of the views, so a view can be tighter than the block.
-Bits 11 to 0 of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and bits 1 and 0 of
-``apb_paddr`` and 31 to 28 of ``apb_pwdata`` are not read, so these ports have no arcs. ``scan_en``
-has none in the function mode.
+copy of the mode's constraints without the ``set_driving_cell`` lines, since a driving cell on ``clk``
+would add its delay (about 25 ps) to every arc. Exceptions that name a ``-to`` point (the bounds on
+the clock crossings) are left out of the views, so a view can be tighter than the block. Bits 11 to 0
+of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and bits 1 and 0 of
+``apb_paddr`` and 31 to 28 of ``apb_pwdata`` are not read, so these ports have no arcs. Both modes
+hold ``scan_en`` constant, so it has no arcs in either.
 
-The setup and hold checks of the views include the function mode's 5% OCV, but their clock-to-output
-delays are written without it. The top must therefore time the block with its own OCV on: a global
-``set_timing_derate -early 0.95`` and ``-late 1.05`` derates the view's delays and leaves its checks.
-Without it the view reads every output about 5% early for setup and late for hold (the slow view's
-earliest ``scan_out[0]`` is 25 ps later than the block's).
+The shift views are written at SS and FF only, the corners at which sign-off times every mode. Shift
+setup is checked at SS against the 10 ns period, and shift hold is worst at FF. TT would add nothing
+for the top. The shift views hold the same arcs as the function views of their corner, to within
+0.01 ps, because the kit's scan flops check both D and SI whatever the level of SE. A top still reads
+the view of the mode it times, so that a later change to either mode's constraints reaches it.
 
-``make handoff-compare`` measures this. At each corner it times the routed block with that corner's
-SPEF and, separately, the Liberty view as the only cell of an empty top. Both take the function
-mode's hand-off constraints without uncertainty or drivers, with every port at zero delay from its
-own clock, so each slack gives one arc value: setup and hold at the inputs, latest and earliest
+``make handoff-compare`` checks every view against the block. For each view it times the routed block
+with the corner's SPEF and, separately, the view as the only cell of an empty top. Both take the
+mode's hand-off constraints without uncertainty or drivers, with every port at zero delay from its own
+clock, so each slack gives one arc value: setup and hold at the inputs, latest and earliest
 clock-to-output at the outputs. Of the 5,610 values on 2,805 ports, 5,570 are timed on both sides and
-40 on neither. The block keeps its derates, and the view is timed once as written and once under the
-mode's global derates. The reports
-(``build/kvg/handoff/compare/kvg_CORNER.rpt``) list every port. On the views of release 1.0
-(commit 0838c48, built by the release run's ``make handoff``) the largest differences, view minus
-block, were:
+40 on neither. The block keeps its derates. The view is timed once as written and once as a top with
+its own OCV reads it, under the mode's global derates with the view's cell at 1.0. The comparison
+fails if a value is timed on one side only, or if view and block differ by more than 2 ps either way
+in either pass. That bound leaves room for the interpolation in the view's tables, which stays under
+1 ps. The reports (``build/kvg/handoff/compare/kvg_MODE_CORNER.rpt``) list every port and the largest
+differences. The largest differences, view minus block, on the views of the release run:
 
-=========  =======================  =======================  ====================
-Corner     view as written          view with 5% OCV         inputs, either pass
-=========  =======================  =======================  ====================
-slow       -29.68 ps (apb_pready)   -0.93 ps                 +0.20 ps
-typical    -21.97 ps (apb_pready)   -0.59 ps                 +0.11 ps
-fast       -17.30 ps (apb_pready)   -0.57 ps                 +0.08 ps
-=========  =======================  =======================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-The reset inputs are left out of that table. In the block, ``rst_n`` and ``presetn`` are bounded by
-``set_max_delay -ignore_clock_latency``, while the view holds a recovery check against the clock
-with the tree's latency folded in, so under the same bound the view reads 146 to 239 ps (``rst_n``)
-and 92 to 143 ps (``presetn``) looser than the block. At the top these two ports should be timed by
-the view's own checks. There is no Liberty view of the shift mode. The views have not yet been used in
-a top, and flat timing of the block inside a top has not been run.
+   * - View
+     - Outputs, latest
+     - Outputs, earliest
+     - Inputs, setup and hold
+   * - The figures come from the release run.
+     -
+     -
+     -
+
+The reset inputs are left out of that table and of the 2 ps bound. In the block, ``rst_n`` and
+``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, while the view holds a recovery
+check against the clock with the tree's latency folded in, so under the same bound the view reads 146
+to 239 ps (``rst_n``) and 92 to 143 ps (``presetn``) looser than the block. At the top these two ports
+should be timed by the view's own checks. The views have not yet been used in a top, and flat timing
+of the block inside a top has not been run.

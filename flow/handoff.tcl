@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one corner or mode a session
+# Hand-off views of the routed block, one corner, mode or Liberty view a session
 
 source flow/lib.tcl
 
@@ -9,12 +9,22 @@ if {[info exists ::env(OUT_DIR)]} {
 }
 file mkdir $out_dir
 
-# Views that do not depend on the corner come from the slow session, and the
-# constraints from a session for each mode.
+# Views that do not depend on the corner come from the slow session, the
+# parasitics from a session for each corner, the constraints from a session for
+# each mode and each Liberty view from a session of its own. Shift is timed at
+# the sign-off corners only.
 set modes {func shift}
+set corners {slow typical fast}
+set view_corners {func {slow typical fast} shift {slow fast}}
 set block_views {kvg.lef kvg.v kvg.gds}
 set mode_views [lmap mode $modes {set mode kvg_$mode.sdc}]
-set corner_views {kvg_slow.lib kvg_slow.spef kvg_typical.lib kvg_typical.spef kvg_fast.lib kvg_fast.spef}
+set spef_views [lmap corner $corners {set corner kvg_$corner.spef}]
+set lib_views {}
+dict for {mode mode_corners} $view_corners {
+  foreach corner $mode_corners {
+    lappend lib_views kvg_${mode}_$corner.lib
+  }
+}
 
 # Bump pads of a rail, as boxes in um
 # Same grid as kvg_bump_points: 16 um pads on a 40 um grid centred on the die,
@@ -46,7 +56,7 @@ proc bump_pads {net_name} {
 # the Liberty views are read here from their files alone.
 if {[info exists ::env(HANDOFF_CHECK)]} {
   set failures {}
-  foreach name [concat $block_views $mode_views $corner_views] {
+  foreach name [concat $block_views $mode_views $spef_views $lib_views] {
     set path $out_dir/$name
     if {![file exists $path]} {
       lappend failures "$name is missing"
@@ -185,26 +195,35 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
     puts "kvg.lef: $net_name (USE $use) has [llength $shapes] M9 shapes under [llength $pads] pads"
   }
 
-  # Every Liberty view must parse and list the same signal pins as the LEF.
-  foreach corner {slow typical fast} {
-    if {[catch {read_liberty $out_dir/kvg_$corner.lib} message]} {
-      error "kvg_$corner.lib does not parse: $message"
+  # Every Liberty view must parse, list the same signal pins as the LEF and
+  # state the derates that its delay arcs carry.
+  foreach name $lib_views {
+    set library [file rootname $name]
+    if {[catch {read_liberty $out_dir/$name} message]} {
+      error "$name does not parse: $message"
     }
-    set cell [get_lib_cells -quiet kvg_$corner/kvg]
+    set cell [get_lib_cells -quiet $library/kvg]
     if {$cell eq ""} {
-      error "kvg_$corner.lib holds no cell kvg"
+      error "$name holds no cell kvg"
     }
-    set lib_pins [lmap pin [get_lib_pins -quiet kvg_$corner/kvg/*] {get_name $pin}]
-    set missing [lmap name $lef_pins {if {$name in $lib_pins} continue; set name}]
-    set extra [lmap name $lib_pins {if {$name in $lef_pins} continue; set name}]
+    set lib_pins [lmap pin [get_lib_pins -quiet $library/kvg/*] {get_name $pin}]
+    set missing [lmap pin_name $lef_pins {if {$pin_name in $lib_pins} continue; set pin_name}]
+    set extra [lmap pin_name $lib_pins {if {$pin_name in $lef_pins} continue; set pin_name}]
     if {[llength $missing] || [llength $extra]} {
-      error "kvg_$corner.lib against kvg.lef: [llength $missing] pins missing ([lrange $missing 0 4]), [llength $extra] extra ([lrange $extra 0 4])"
+      error "$name against kvg.lef: [llength $missing] pins missing ([lrange $missing 0 4]), [llength $extra] extra ([lrange $extra 0 4])"
     }
     set arcs [llength [$cell timing_arc_sets]]
     if {$arcs == 0} {
-      error "kvg_$corner.lib has no timing arcs"
+      error "$name has no timing arcs"
     }
-    puts "kvg_$corner.lib: [llength $lib_pins] pins, $arcs arc sets"
+    set in [open $out_dir/$name]
+    set head [read $in 2000]
+    close $in
+    if {![regexp {comment : "Delay arcs derated for on-chip variation: late ([0-9.]+), early ([0-9.]+)"} $head -> late early]
+        || $late <= 1.0 || $early >= 1.0} {
+      error "$name carries no derate"
+    }
+    puts "$name: [llength $lib_pins] pins, $arcs arc sets, delay arcs derated late $late and early $early"
   }
   puts "hand-off views in $out_dir: all present and read back"
   exit 0
@@ -213,7 +232,7 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
 # Constraints of one mode
 # The parasitics are read before the constraints, as at sign-off, because the
 # register that each port budget refers to is chosen from the clock arrivals.
-if {[info exists ::env(MODE)]} {
+if {[info exists ::env(MODE)] && ![info exists ::env(CORNER)]} {
   set mode $::env(MODE)
   if {$mode ni $modes} {
     error "MODE must be one of $modes, not $mode"
@@ -253,13 +272,195 @@ if {[info exists ::env(MODE)]} {
 }
 
 set corner $::env(CORNER)
-if {$corner ni {slow typical fast}} {
-  error "CORNER must be slow, typical or fast, not $corner"
+if {$corner ni $corners} {
+  error "CORNER must be one of $corners, not $corner"
 }
 
+# Liberty view of one mode at one corner
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  if {![dict exists $view_corners $mode] || $corner ni [dict get $view_corners $mode]} {
+    error "no Liberty view of mode $mode at the $corner corner"
+  }
+  set library kvg_${mode}_$corner
+  set target $out_dir/$library.lib
+  file delete -force $target
+
+  # Constraints without drivers
+  # The timing model adds an input's driving cell into every arc that starts
+  # there, clock included, so the model is written from a copy of the
+  # constraints without set_driving_cell.
+  set work_dir [file dirname $out_dir]/handoff_work/$library
+  file delete -force $work_dir
+  file mkdir $work_dir
+  set dropped 0
+  foreach path [glob constraints/*.sdc] {
+    set in [open $path]
+    set out [open $work_dir/[file tail $path] w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string match {*\\} $line]} {
+          error "$path: a set_driving_cell line continues on the next line"
+        }
+        incr dropped
+        continue
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+  }
+  if {!$dropped} {
+    error "no set_driving_cell line found in constraints/"
+  }
+
+  # Routed block at this corner
+  # The parasitics are read before the constraints, as in the mode sessions,
+  # and the port budgets count from the built tree.
+  kvg_read_lefs
+  kvg_read_liberty $corner
+  read_db $build_dir/final.odb
+  read_spef $out_dir/kvg_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $work_dir/kvg_$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Timing model
+  set model $work_dir/kvg.written.lib
+  write_timing_model -library_name $library -cell_name kvg $model
+
+  # Global derates of the mode
+  # The written SDC states them as the timer holds them. Where the cell and
+  # wire derates differ, the larger late and the smaller early factor are used.
+  write_sdc $work_dir/kvg.written.sdc
+  set in [open $work_dir/kvg.written.sdc]
+  set text [read $in]
+  close $in
+  set late_factors {}
+  set early_factors {}
+  foreach {line options factor} [regexp -all -inline -line {^set_timing_derate ((?:-\w+ )+)([0-9.]+)$} $text] {
+    if {"-cell_check" in $options} {
+      continue
+    }
+    if {"-late" in $options} {
+      lappend late_factors $factor
+    } elseif {"-early" in $options} {
+      lappend early_factors $factor
+    }
+  }
+  if {![llength $late_factors] || ![llength $early_factors]} {
+    error "constraints/kvg_$mode.sdc sets no global late and early derate"
+  }
+  set late [format %.4g [tcl::mathfunc::max {*}$late_factors]]
+  set early [format %.4g [tcl::mathfunc::min {*}$early_factors]]
+
+  # Derated view
+  # The model holds the derates in its setup and hold checks but writes its
+  # delay arcs without them. It writes each delay arc twice, the early times in
+  # the group with an sdf_cond, so every cell_rise and cell_fall table is scaled
+  # here by the late or the early factor. Transitions, checks and the clock tree
+  # paths are left as written.
+  set arc_types {
+    combinational combinational_rise combinational_fall rising_edge falling_edge preset clear
+    three_state_enable three_state_disable three_state_enable_rise three_state_enable_fall
+    three_state_disable_rise three_state_disable_fall
+  }
+  set other_types {min_pulse_width minimum_period min_clock_tree_path max_clock_tree_path}
+  set in [open $model]
+  set derated $work_dir/kvg.derated.lib
+  set out [open $derated w]
+  set in_cell 0
+  set pin_name {}
+  set group {}
+  set depth 0
+  set arcs {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*library\s*\(} $line]} {
+      puts $out $line
+      puts $out "  comment : \"Delay arcs derated for on-chip variation: late $late, early $early\";"
+      continue
+    }
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      set in_cell 1
+    }
+    if {!$in_cell && [regexp {^\s*comment\s*:} $line]} {
+      continue
+    }
+    regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name
+    if {![llength $group] && ![regexp {^\s*timing\s*\(\s*\)\s*\{\s*$} $line]} {
+      puts $out $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+
+    set type combinational
+    set related {}
+    set is_early 0
+    foreach entry $group {
+      regexp {^\s*timing_type\s*:\s*(\w+)} $entry -> type
+      regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $entry -> related
+      if {[regexp {^\s*sdf_cond\s*:} $entry]} {
+        set is_early 1
+      }
+    }
+    if {$type in $arc_types} {
+      set factor [expr {$is_early ? $early : $late}]
+      dict lappend arcs "$pin_name from $related ($type)" $is_early
+      set in_table 0
+      foreach entry $group {
+        if {[regexp {^\s*cell_(rise|fall)\s*\(} $entry]} {
+          set in_table 1
+        }
+        if {$in_table && [string first \" $entry] >= 0} {
+          if {![regexp {^([^"]*)"([^"]*)"([^"]*)$} $entry -> before values after]} {
+            error "$model: cannot scale the line: $entry"
+          }
+          set values [lmap value [split $values ,] {format %.2f [expr {$value * $factor}]}]
+          set entry "$before\"[join $values ,]\"$after"
+        }
+        if {$in_table && [string first "\}" $entry] >= 0} {
+          set in_table 0
+        }
+        puts $out $entry
+      }
+    } elseif {$type in $other_types || [regexp {^(setup|hold|recovery|removal|skew|nochange|non_seq)_} $type]} {
+      puts $out [join $group \n]
+    } else {
+      error "$model: timing type $type of pin $pin_name is neither a delay arc nor a check"
+    }
+    set group {}
+  }
+  close $in
+  close $out
+  if {[llength $group]} {
+    error "$model ends inside a timing group of pin $pin_name"
+  }
+
+  # A timer reads an arc's late group for setup and its early group for hold,
+  # so a view that lacks either would be wrong for one of them.
+  if {![dict size $arcs]} {
+    error "$model has no delay arcs"
+  }
+  dict for {arc kinds} $arcs {
+    if {0 ni $kinds || 1 ni $kinds} {
+      error "$model: the arc of $arc has no [expr {0 in $kinds ? "early" : "late"}] group"
+    }
+  }
+  file rename -force $derated $target
+  puts "$library.lib: [dict size $arcs] delay arcs, late groups derated by $late and early groups by $early"
+  exit 0
+}
+
+# Parasitics and block views at this corner
 # Old views are deleted first, so that no view is written through a link
 # into another folder.
-set views [list kvg_$corner.lib kvg_$corner.spef]
+set views [list kvg_$corner.spef]
 if {$corner eq "slow"} {
   lappend views {*}$block_views
 }
@@ -267,50 +468,12 @@ foreach name $views {
   file delete -force $out_dir/$name
 }
 
-# Constraints without drivers
-# The timing model adds an input's driving cell into every arc that starts
-# there, clock included, so the model is written from a copy of the constraints
-# without set_driving_cell.
-set sdc_dir [file dirname $out_dir]/handoff_sdc/$corner
-file delete -force $sdc_dir
-file mkdir $sdc_dir
-set dropped 0
-foreach path [glob constraints/*.sdc] {
-  set in [open $path]
-  set out [open $sdc_dir/[file tail $path] w]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      if {[string match {*\\} $line]} {
-        error "$path: a set_driving_cell line continues on the next line"
-      }
-      incr dropped
-      continue
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
-if {!$dropped} {
-  error "no set_driving_cell line found in constraints/"
-}
-
-# Routed block at this corner
-# The port budgets count from the built tree, as at routing.
-set ::clock_tree_built 1
-set ::env(SDC_FILE) $sdc_dir/kvg_func.sdc
-kvg_open final $corner
-set_propagated_clock [all_clocks]
-
-# Parasitics
+kvg_read_lefs
+kvg_read_liberty $corner
+read_db $build_dir/final.odb
+kvg_set_rc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/kvg_$corner.spef
-read_spef $out_dir/kvg_$corner.spef
-report_worst_slack -max
-report_worst_slack -min
-
-# Timing model
-write_timing_model -library_name kvg_$corner -cell_name kvg $out_dir/kvg_$corner.lib
 
 if {$corner eq "slow"} {
   # Supply pins
