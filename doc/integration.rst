@@ -66,6 +66,10 @@ for each free tile buffer, and never has more than 31 credits outstanding.
 ``presetn`` resets only the APB side. It may be shared with the APB bridge or driven on its own, and
 the core goes on running through it.
 
+``rst_n`` must stay low for at least 5 ``pclk`` cycles (50 ns) with ``pclk`` running. The APB side
+is not reset by ``rst_n``, and it needs that long to finish its end of an error report that the
+reset cut short. After a shorter pulse the first error report after the release can be lost.
+
 
 AXI4
 ----

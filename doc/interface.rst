@@ -603,7 +603,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer. The edges below
-are the rising edges of the reset's own clock after the reset input rises.
+are the rising edges of the reset's own clock after the reset input rises. ``rst_n`` must stay low
+for at least 5 ``pclk`` cycles (50 ns) while ``pclk`` runs, so that the APB side's end of the error
+handshake is idle when the core leaves reset. After a shorter pulse that falls while a report is in
+flight, the first report after the release may be lost, because the APB side can still answer the
+report that the reset cut short.
 
 .. list-table::
    :header-rows: 1
@@ -645,17 +649,18 @@ seen, with the BASE held in the register. Bursts in flight are not delivered. Th
 and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
 STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles. The first event after
 the release starts a new report. An event at edge 3 itself can only be a stray beat or a dropped
-credit pulse, which sets its STATUS bit and leaves ERROR_INDEX unchanged.
+credit pulse, which sets its STATUS bit within 40 ``pclk`` cycles and leaves ERROR_INDEX unchanged.
 
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The
 core's totals are not cleared, so TILES_FETCHED and HITS read 0 at first and the core's totals again
 within 40 ``pclk`` cycles. Events that were pending or in flight are reported after ``presetn`` ends,
 and the first report is taken into STATUS at edge 6 at the earliest. A read whose setup phase ends
-at edge 6 still shows STATUS and ERROR_INDEX as 0. Since STATUS is 0 until then, the first report
-after the release with a tile flag loads ERROR_INDEX. The core runs on through an APB reset, and
-``idx_ready`` falls within about 20 core cycles after ``presetn`` is asserted, when the core sees the
-enable fall. Words taken before that are delivered.
+at edge 6 still shows the error bits of STATUS and ERROR_INDEX as 0 (STATUS.busy comes through its
+own synchronizer and can read 1 while the core drains). Since STATUS is 0 until then, the first
+report after the release with a tile flag loads ERROR_INDEX. The core runs on through an APB reset,
+and ``idx_ready`` falls within about 20 core cycles after ``presetn`` is asserted, when the core sees
+the enable fall. Words taken before that are delivered.
 
 
 Testbench figures
