@@ -649,7 +649,8 @@ seen, with the BASE held in the register. Bursts in flight are not delivered. Th
 and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
 STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles. The first event after
 the release starts a new report. An event at edge 3 itself can only be a stray beat or a dropped
-credit pulse, which sets its STATUS bit within 40 ``pclk`` cycles and leaves ERROR_INDEX unchanged.
+credit pulse. After a pulse of at least 5 ``pclk`` cycles it sets its STATUS bit within 40 ``pclk``
+cycles and leaves ERROR_INDEX unchanged.
 
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The
