@@ -30,7 +30,7 @@ endef
 # as it does for the checks that it shares with release 1.0.
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
-.PHONY: eco-mutants eco-mutants-fails eco-handoff eco-picture eco-src eco-synth eco-layout eco-gds eco-function eco-signoff eco-checks eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-bus-plan-routed
+.PHONY: eco-bus-plan eco-mutants eco-mutants-fails eco-handoff eco-picture eco-src eco-synth eco-layout eco-gds eco-function eco-signoff eco-checks eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-bus-plan-routed
 
 # Patched copies
 eco-src: $(ECO_DIR)/design.json
@@ -132,6 +132,12 @@ eco-mutants-fails: $(ECO_DIR)/design.json
 	grep -q '^eco_mutant_survivor survived: every bench run passed$$' $(ECO_DIR)/logs/eco_mutants_bad.log
 	grep -qx '0 of 1 mutants caught, 1 not' $(ECO_DIR)/logs/eco_mutants_bad.log
 	@echo "mutant check reports the comment-only mutant as a survivor"
+
+# The bus plan's table from the ECO layout and its sign-off run (rewrites doc/bus_plan.rst)
+eco-bus-plan: $(ECO_DIR)/final.odb
+	$(ECO_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='$(ECO_BUS_PLAN_RUN)'
+
+ECO_BUS_PLAN_RUN := the ECO layout of release 1.1 in $(ECO_DIR) and its sign-off run
 
 # Hand-off views of the ECO layout, read back and compared with the block
 eco-handoff: $(ECO_DIR)/final.gds

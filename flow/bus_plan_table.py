@@ -133,7 +133,7 @@ def table_part(plan, run):
                " is %+.1f ps, and sign-off reports %+.1f ps. The worst bus is %s at %+.1f ps."
                % (run, plan["worst_setup_ps"], plan["signoff_worst_setup_ps"], in_sentence(name_of(worst)),
                   worst["slack_ps"]))
-    lines = textwrap.wrap(summary, 100) + [""]
+    lines = textwrap.wrap(summary, 100, break_on_hyphens=False) + [""]
     lines += simple_table("Buses of 64 bits or wider", COLUMNS, [row_of(bus) for bus in buses])
     return lines
 
