@@ -193,3 +193,33 @@ run.
      - 0
      - 7,715
      - 46,545
+   * - ECO trial 1, no function group, stopped (``eco_first_fault.rst``)
+     - before 238bf2f
+     - frozen and electrical failed
+     - met
+     - 0
+     - met
+     - 0
+     - n/a
+     - n/a
+     - 46,627
+   * - ECO trial 2, no function group (``eco_first_fault.rst``)
+     - before 238bf2f
+     - all run checks pass
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,720
+     - 46,636
+   * - Run 8, ECO of release 1.1, recorded (``eco_first_fault.rst``)
+     - a7fcf31
+     - SIGNOFF PASS
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,720
+     - 46,636

@@ -22,3 +22,26 @@ kvg,setup_slack_ns,0.056005
 kvg,synth_cells,41345
 kvg,timed_endpoints,56254
 kvg,wire_length_um,707564
+kvg-eco,bench_cycles,13955
+kvg-eco,bench_port0_latency_cycles,6
+kvg-eco,bench_port1_latency_cycles,6
+kvg-eco,bench_port2_latency_cycles,6
+kvg-eco,bench_port3_latency_cycles,6
+kvg-eco,bench_port_rate_beats_per_cycle,1
+kvg-eco,bench_slot_recycle_cycles,1
+kvg-eco,bench_tile_interval_cycles,64
+kvg-eco,cell_area_um2,7720.4
+kvg-eco,core_area_um2,53894.7
+kvg-eco,die_area_um2,56045.5
+kvg-eco,die_aspect,2
+kvg-eco,excepted_endpoints,584
+kvg-eco,exceptions,8
+kvg-eco,hold_slack_ns,0.001628
+kvg-eco,max_delays_ns,0.8
+kvg-eco,period_ns,0.8333
+kvg-eco,port_latency_spread_cycles,0
+kvg-eco,power_mw,144.288
+kvg-eco,setup_slack_ns,0.055945
+kvg-eco,synth_cells,41470
+kvg-eco,timed_endpoints,56254
+kvg-eco,wire_length_um,711652
