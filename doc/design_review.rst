@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before any design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. The first review found R1 to R11. A second review of the fixed plan
-found the six cases S1 to S6. Every fix below is part of the specification and the interface
+found the six cases S1 to S6. A review of the interface specification after release 1.0 found E1, and
+the testbench of its fix found E2. Every fix below is part of the specification and the interface
 specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
@@ -172,3 +173,21 @@ runs included, are recorded in runs/.
        an event already reported can be reported again after ``presetn``, as the interface states
      - ``core_reset`` and ``apb_reset`` (exactly one error, then each reset alone, and no false
        event)
+   * - E1
+     - A burst with RRESP SLVERR marks tile A, then a burst with an early RLAST marks tile B before
+       software reads. STATUS shows both kinds, and ERROR_INDEX shows B, since every report loaded it
+       and the core's pending report kept its last tile. The index of the first fault is lost
+     - medium
+     - Release 1.1 (ECO): a report keeps its first marked tile, and ERROR_INDEX loads only when no
+       tile bit of STATUS stays set after the edge, a write at that edge included
+     - ``first_fault`` (fails on release 1.0), the 17 mutants of ``make eco-mutants``
+   * - E2
+     - ``rst_n`` pulses low for 4 core cycles just after a tile is marked, cutting its report in
+       flight. The APB side, which ``rst_n`` does not reset, answers the cut report after the core's
+       release, and the core takes that answer as the acknowledge of its first new report (a stray
+       beat at edge 3), which is lost
+     - low
+     - The interface specification requires ``rst_n`` low for at least 5 ``pclk`` cycles and allows a
+       shorter pulse to lose that first report. An RTL fix needs a counter, which is new registers in
+       the tree and the chains, and was left out of the ECO
+     - ``first_fault`` (long pulses must keep the report, short ones may lose it and nothing else)

@@ -282,7 +282,9 @@ its own OCV reads it, under the mode's global derates with the view's cell at 1.
 fails if a value is timed on one side only, or if view and block differ by more than 2 ps either way
 in either pass. That bound leaves room for the interpolation in the view's tables, which stays under
 1 ps. The reports (``build/kvg/handoff/compare/kvg_MODE_CORNER.rpt``) list every port and the largest
-differences. The largest differences, view minus block, on the views of the release run:
+differences. The largest differences, view minus block, on the views of release 1.1, which ``make eco-handoff``
+wrote from the ECO layout of run 8, as written (a top with its own OCV and the view's cell at 1.0
+read the same):
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +294,26 @@ differences. The largest differences, view minus block, on the views of the rele
      - Outputs, latest
      - Outputs, earliest
      - Inputs, setup and hold
-   * - The figures come from the release run.
-     -
-     -
-     -
+   * - ``kvg_func_slow.lib``
+     - +0.84 ps (``m_axi_araddr[19]``)
+     - -0.94 ps (``cons3_data[145]``)
+     - +0.08 / +0.01 ps
+   * - ``kvg_func_typical.lib``
+     - +0.55 ps (``cons1_data[265]``)
+     - -0.59 ps (``cons3_data[57]``)
+     - +0.05 / -0.01 ps
+   * - ``kvg_func_fast.lib``
+     - +0.54 ps (``scan_out[0]``)
+     - -0.56 ps (``cons3_data[57]``)
+     - +0.08 / +0.00 ps
+   * - ``kvg_shift_slow.lib``
+     - +0.84 ps (``m_axi_araddr[19]``)
+     - -0.94 ps (``cons3_data[145]``)
+     - +0.08 / +0.01 ps
+   * - ``kvg_shift_fast.lib``
+     - +0.54 ps (``scan_out[0]``)
+     - -0.56 ps (``cons3_data[57]``)
+     - +0.08 / +0.00 ps
 
 The reset inputs are left out of that table and of the 2 ps bound. In the block, ``rst_n`` and
 ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, while the view holds a recovery
