@@ -223,3 +223,13 @@ run.
      - 0
      - 7,720
      - 46,636
+   * - Release run of release 1.1 (``release_1_1.rst``)
+     - f4062a7
+     - SIGNOFF PASS at the release bars, both levels
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,720
+     - 46,636

@@ -194,8 +194,9 @@ mutant that changes only a comment as a survivor.
 Picture
 -------
 
-``kvg_eco_cells.png`` shows the new cells (red), their nets (yellow) and the 32 rewired registers
-(cyan) on the routed layout. The cones sit beside their registers south of the macro row, and the
+``kvg_eco_cells.png``, drawn by the release run, shows the 137 gates of the copied cones (red),
+their nets (yellow) and the 32 rewired registers (cyan) on the routed layout. The 9 buffers that the
+slew repair added on those nets are not marked. The cones sit beside their registers south of the macro row, and the
 long yellow nets run to the APB port buffers at the west edge: the copied cones rebuild the APB
 write decode from the port buffers, where the base has its own decode.
 

@@ -10,15 +10,15 @@ on the routed database of release 1.0.
 
 ![Placed layout by unit](runs/kvg_placed.png)
 
-The picture is the placed design, which both releases share, drawn by `make picture` from a clean
-clone of release 1.0 (commit 0838c48). Standard cells are coloured by unit: blue index queue and window, magenta look-ahead
-and slot table, green fetch and fill, red bank read registers, cyan crossbar and stations, yellow
-port output registers, dark green APB and crossings, grey the rest (step FIFO, delivery, event
-collection, bank access registers). The 16 slot macros stand in eight R180/MX units across the
-middle with open channels, and the index queue macros at the west end of the south strip. The
-routed design with each 512-bit bus in its own colour is in
+The picture is the placed design, which both releases share, drawn by `make picture` in the release
+run of release 1.1 (commit f4062a7). Standard cells are coloured by unit: blue index queue and
+window, magenta look-ahead and slot table, green fetch and fill, red bank read registers, cyan
+crossbar and stations, yellow port output registers, dark green APB and crossings, grey the rest
+(step FIFO, delivery, event collection, bank access registers). The 16 slot macros stand in eight
+R180/MX units across the middle with open channels, and the index queue macros at the west end of
+the south strip. The routed ECO layout with each 512-bit bus in its own colour is in
 [runs/kvg_routed.png](runs/kvg_routed.png), and the cells that the ECO of release 1.1 added in
-[runs/kvg_eco_cells.png](runs/kvg_eco_cells.png).
+[runs/kvg_eco_cells.png](runs/kvg_eco_cells.png), both from the same run.
 
 ## Releases
 
@@ -27,7 +27,7 @@ Clones of main carry no tags, so each release is named here by its commit.
 | Release | Commit | Layout | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | 0838c48 (tag `v1.0`) | `build/kvg`, layout of cc6bc2a | run 6 (recorded), release run on 0838c48 ([runs/release.rst](runs/release.rst)) | first release |
-| 1.1 | the commit that the release run names | `build/kvg_eco`, ECO on the routed database of 1.0 | run 8 (recorded, layout of a7fcf31); release run pending | ERROR_INDEX names the first fault of a group; Liberty views with the block's OCV, and scan-shift views; `rst_n` must stay low for 5 `pclk` cycles |
+| 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | run 8 (recorded, layout of a7fcf31), release run on f4062a7 ([runs/release_1_1.rst](runs/release_1_1.rst)) | ERROR_INDEX names the first fault of a group; Liberty views with the block's OCV, and scan-shift views; `rst_n` must stay low for 5 `pclk` cycles |
 
 `make gds` still builds the database of release 1.0 from its own RTL, testbench, constraints and
 layout scripts, which release 1.1 leaves as they are, and `make eco-gds` builds release 1.1 on it
@@ -62,7 +62,11 @@ estimate of SRAM power, so they are estimates.
 
 ## What is closed and what is open
 
-**Signed off.** Release 1.0 is signed off (run 6 and its release run). Run 8, the recorded sign-off of the ECO on the layout of a7fcf31,
+**Signed off.** Release 1.1 is commit f4062a7. From a clean clone of it, with `build/` linked to an
+empty folder and an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and
+the ECO and gave **SIGNOFF PASS** at the release bars for both (`kvg` 29 passed, `kvg-eco` 30
+passed, the record checks among them), and our own checks passed on both layouts
+([runs/release_1_1.rst](runs/release_1_1.rst)). Run 8, the recorded sign-off of the ECO on the layout of a7fcf31,
 gave SIGNOFF PASS (29 passed; frozen, equivalence with the patched RTL and the RTL check among them).
 Our own checks pass on the ECO layout: the scan shift through all 16 chains, the four-state reset
 check on the patched RTL and on its synthesis, the floorplan check on the routed layout, the bus plan
