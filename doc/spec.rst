@@ -225,7 +225,19 @@ tile) are collected in the core into a pending set and sent to the ``pclk`` doma
 four-phase handshake, and the core holds their data until the handshake completes. The pending set
 keeps the index of its first marked tile, and the APB side loads ERROR_INDEX only while no tile
 error bit of STATUS is set, so ERROR_INDEX names the first fault of a group (release 1.1, made as an
-ECO on the routed database of release 1.0). The APB side
+ECO on the routed database of release 1.0).
+
+A core reset can cut a report whose request the APB side has not yet seen fall, and the APB side then
+still acknowledges that report after the core's release. So that the core does not take this late
+acknowledge for the acknowledge of its next report, it reads the acknowledge as high for 64 cycles
+after each core reset, counted by a seven-bit settle count that stops when its top bit is set. The
+64 cycles cover the worst case at 100 MHz: three ``pclk`` edges for the request synchronizer to see the
+request low, one for the acknowledge to fall and three core cycles for the acknowledge synchronizer,
+42.5 ns in all against 53.3 ns (release 1.2, made in metal only on spare cells). Events raised
+meanwhile wait in the pending set, so none is lost. The count is long enough for a ``pclk`` down to
+80 MHz.
+
+The APB side
 requests copies of the two core totals (tiles fetched and hits) through a second four-phase
 handshake, continuously, so the copies are at most some tens of ``pclk`` cycles old.
 
@@ -432,6 +444,88 @@ Buses
 
 The bus plan that the customer receives adds the routing layers and the worst setup slack of each bus
 from the signed-off run.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout holds groups of spare cells, so that a fault found after the masks are
+made can be mended in the metal layers alone. The groups were placed into fill space of the routed
+database of release 1.1, and that database with its spares is the base of every later metal-only
+change, so its base layers are frozen.
+
+One group is sized for the fixes that the control logic would need: a counter or a timer (flops,
+carries, toggles and clears), a compare (XOR terms and a reduction), a synchronizer (two flops), a
+gated load (a flop with an AO22 select) and a hold or drive buffer. A seven-bit counter with a
+synchronous clear mapped onto these types takes 28 gates, 10 of them NOR2 and 6 NAND2, so a group
+holds four of each and three groups hold such a counter. Because the scan flop has only a QN output,
+each group also keeps inverters. The spare flop is the design's own scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - counter, synchronizer or held bits
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 2, 1
+     - toggles and compare terms
+   * - ``NAND2xp5``, ``NOR2xp33``, ``AND2x2``
+     - 4, 4, 1
+     - carries, reductions and enables
+   * - ``OA21x2``, ``AO21x1``
+     - 2, 2
+     - clears and loads
+   * - ``AO22x1``
+     - 1
+     - gated load select
+   * - ``INVx1``
+     - 2
+     - polarity of the QN outputs
+   * - ``BUFx4``, ``HB1xp67``
+     - 1, 1
+     - drive of a long new net, hold on a short new path
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the group's constants
+
+Every input of a spare is tied: those of NAND and AND gates to the group's TIEHI, all others to its
+TIELO, flop clocks included. Outputs are left open. Each group has one tie cell of each kind, so
+that a fix finds both constants at hand.
+
+The control, event, crossing and APB registers lie in the south strip, so it gets two rows of
+groups at a 40 um pitch (16 groups). The north strip, which holds the datapath registers and three
+reset synchronizers, gets one row at a 60 um pitch (6 groups), and the east column one group. Every
+control, event, crossing and APB register then has a group centre within 40 um (Manhattan), and
+every other register within 50 um. The routed floorplan check measures both from the placed groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Groups
+     - 23
+   * - Cells per group
+     - 25 spares and 2 ties
+   * - Spare logic cells
+     - 575, 2.0% of the 28,942 logic cells (flip-flops included, buffers and ties aside)
+   * - Area
+     - 74.8 um2 with the ties, 0.14% of the core area
+   * - Utilization
+     - up by 0.14 points over release 1.1
+
+The first plan had groups of 21 spares with two NAND2 and two NOR2 each. The fix of the short core
+reset needed five such groups for its counter, and the wires between them cost 320 ps of setup, so
+the mix was revised as above before the spare database was signed off.
+
+The spare list ``build/kvg_spare/spares.tsv`` gives each spare's name, type, group and place, and
+every metal-only fix reads it. The fix of release 1.2 writes the spares that it took to
+``build/kvg_fix/spares_used.tsv``.
 
 
 Clocking

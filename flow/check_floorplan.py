@@ -16,18 +16,18 @@ EDGE_OF_PORT = [
 DEF_ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
-def read_settings(root):
+def read_settings(root, name="settings.tcl"):
     script = (
         "proc set_thread_count {args} {}\n"
         "if {![info exists ::env(FLOW_HOME)]} {set ::env(FLOW_HOME) /opt/orfs/flow}\n"
         "source {%s}\n"
         "foreach name [lsort [info globals]] {\n"
         "  if {[array exists ::$name] || $name in {env argv argv0 argc tcl_interactive auto_path}} continue\n"
-        "  puts \"$name=[set ::$name]\"\n"
-        "}\n" % os.path.join(root, "flow", "settings.tcl"))
+        "  puts \"$name=[string map {\\n { }} [set ::$name]]\"\n"
+        "}\n" % os.path.join(root, "flow", name))
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        raise RuntimeError("flow/settings.tcl did not evaluate: " + result.stderr.strip())
+        raise RuntimeError("flow/%s did not evaluate: %s" % (name, result.stderr.strip()))
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
@@ -164,7 +164,7 @@ def bit_of(port):
     return int(match.group(1)) if match else None
 
 
-def trace_chains(design, masters, check):
+def trace_chains(design, masters, check, spare_flops=frozenset()):
     loads = {}
     drivers = {}
     for net, connections in design["nets"].items():
@@ -221,10 +221,91 @@ def trace_chains(design, masters, check):
                 continue
             problems.append("chain %d ends after %d flops at net %s (%d scan inputs next)" % (index, length, net, len(next_flops)))
             break
-    missing = len(scan_flops - reached)
+    missing = len(scan_flops - reached - spare_flops)
+    spares_on_chains = len(spare_flops & reached)
     check.report(not problems and missing == 0 and len(chains) == 16, "scan_chains",
-                 "%d chains traced from scan_in to scan_out, lengths %s, %d scan flops on no chain%s"
-                 % (len(chains), chains, missing, "; " + "; ".join(problems[:4]) if problems else ""))
+                 "%d chains traced from scan_in to scan_out, lengths %s, %d scan flops on no chain, "
+                 "%d unused spare flops left off, %d spare flops on chains%s"
+                 % (len(chains), chains, missing, len(spare_flops - reached), spares_on_chains,
+                    "; " + "; ".join(problems[:4]) if problems else ""))
+
+
+# Registers that the spare plan must reach closely
+CONTROL_UNITS = re.compile(r"(control|event_sync|count_sync|apb|busy_sync|enable_sync|\w+_reset_sync)\.")
+
+
+def read_spares(path):
+    spares = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, master, kind, group, group_x, group_y, x, y, orient = line.split("\t")
+            spares.append({"name": name, "master": master, "kind": kind, "group": group,
+                           "x": float(x), "y": float(y), "orient": orient.strip()})
+    return spares
+
+
+def check_spares(design, sizes, spares, plan, check):
+    by_name = {c[0]: c for c in design["components"]}
+    mix = plan["spare_mix"].split()
+    wanted = {}
+    for index in range(0, len(mix), 3):
+        wanted[(mix[index], mix[index + 1])] = int(mix[index + 2])
+    wanted[(plan["spare_tie_low"], "tielo")] = 1
+    wanted[(plan["spare_tie_high"], "tiehi")] = 1
+
+    # Places and masters
+    problems = []
+    for spare in spares:
+        component = by_name.get(spare["name"])
+        if component is None:
+            problems.append("%s is not in the layout" % spare["name"])
+        elif component[1] != spare["master"] or abs(component[2] - spare["x"]) > 1e-3 or abs(component[3] - spare["y"]) > 1e-3:
+            problems.append("%s is %s at %.3f %.3f, listed as %s at %.3f %.3f" % (
+                spare["name"], component[1], component[2], component[3], spare["master"], spare["x"], spare["y"]))
+    groups = {}
+    for spare in spares:
+        groups.setdefault(spare["group"], []).append(spare)
+    for group, cells in sorted(groups.items()):
+        counts = {}
+        for spare in cells:
+            counts[(spare["master"], spare["kind"])] = counts.get((spare["master"], spare["kind"]), 0) + 1
+        if counts != wanted:
+            problems.append("%s holds %s" % (group, sorted(counts.items())))
+    logic = sum(count for (master, kind), count in wanted.items() if kind not in ("tielo", "tiehi"))
+    area = sum(sizes[s["master"]][0] * sizes[s["master"]][1] for s in spares)
+    check.report(not problems and spares, "spare_cells",
+                 "%d groups of %d cells (%d of logic), %d cells, %.1f um2, each at its listed place%s"
+                 % (len(groups), sum(wanted.values()), logic, len(spares), area,
+                    "; " + "; ".join(problems[:4]) if problems else ""))
+
+    # Reach and pitch
+    centres = {}
+    for group, cells in groups.items():
+        centres[group] = (sum(s["x"] + sizes[s["master"]][0] / 2 for s in cells) / len(cells),
+                          sum(s["y"] + sizes[s["master"]][1] / 2 for s in cells) / len(cells))
+    reach_control = float(plan["spare_reach_control"])
+    reach_any = float(plan["spare_reach_any"])
+    worst_control = (0.0, None)
+    worst_any = (0.0, None)
+    for name, master, x, y, _ in design["components"]:
+        if x is None or not re.match(r"(DFF|SDF)", master) or name in by_spare_name(spares):
+            continue
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+        if CONTROL_UNITS.match(name) and distance > worst_control[0]:
+            worst_control = (distance, name)
+        if distance > worst_any[0]:
+            worst_any = (distance, name)
+    check.report(worst_control[0] <= reach_control and worst_any[0] <= reach_any and centres, "spare_reach",
+                 "nearest group centre within %.1f um of every control, event, crossing and APB register "
+                 "(at most %.0f, farthest %s), within %.1f um of every register (at most %.0f, farthest %s)"
+                 % (worst_control[0], reach_control, worst_control[1], worst_any[0], reach_any, worst_any[1]))
+    return centres
+
+
+def by_spare_name(spares):
+    return {s["name"] for s in spares}
 
 
 def main():
@@ -233,6 +314,7 @@ def main():
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--no-chains", action="store_true", help="skip tracing the scan chains (before stitching)")
     parser.add_argument("--routed", action="store_true", help="a filled layout: utilization is taken at placement only")
+    parser.add_argument("--spares", help="the spare list: spare cells are checked against the plan, and unused spare flops may stay off the chains")
     args = parser.parse_args()
 
     check = Checker()
@@ -389,8 +471,13 @@ def main():
     plain = [name for name, master in flops if master.startswith("DFF") and "reset_sync" not in name]
     check.report(bool(flops) and not plain, "scan_flops", "%d flip-flops, %d scan, %d plain outside the reset synchronizers%s"
                  % (len(flops), sum(1 for _, m in flops if m.startswith("SDF")), len(plain), ", first " + plain[0] if plain else ""))
+    spare_flops = set()
+    if args.spares:
+        spares = read_spares(args.spares)
+        check_spares(design, sizes, spares, read_settings(args.root, "spare_plan.tcl"), check)
+        spare_flops = {s["name"] for s in spares if re.match(r"SDF", s["master"])}
     if not args.no_chains:
-        trace_chains(design, masters, check)
+        trace_chains(design, masters, check, spare_flops)
 
     print("%d passed, %d failed" % (check.passed, check.failed))
     return 1 if check.failed else 0
