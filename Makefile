@@ -392,18 +392,22 @@ function:
 SIGNOFF_FLAGS :=
 
 # Release 1.0 first, then the ECO of release 1.1 on its database (eco/eco.mk).
-# The bus plan's table is that of the release-1.1 layout, so its routed check
-# runs on the ECO alone.
+# Every layout of the chain is signed off in turn: release 1.0, its ECO
+# (release 1.1), the spare database and the metal-only fix (release 1.2). The
+# bus plan's table is that of the release-1.2 layout, so its routed check runs
+# on the layouts that share it.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
 	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report hold-compare path-report
 	cat $(BUILD_DIR)/reports/clock_*.rpt
 	$(MAKE) eco-signoff
+	$(MAKE) spare-signoff
+	$(MAKE) fix-signoff
 
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-TEST_STEPS := function eco-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
+TEST_STEPS := function eco-function fix-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
 
 test: $(TEST_STEPS)
 
@@ -447,3 +451,5 @@ power-sources: $(BUILD_DIR)/pdn.odb
 	  sed -n '/^\[power\]/,$$p' $(LOG_DIR)/power_sources.log | grep -v '^\[INFO\|^\[WARNING'; } > signoff/kvg_power_sources.toml
 
 include eco/eco.mk
+include eco/spare.mk
+include eco/metal_fix.mk

@@ -66,9 +66,10 @@ for each free tile buffer, and never has more than 31 credits outstanding.
 ``presetn`` resets only the APB side. It may be shared with the APB bridge or driven on its own, and
 the core goes on running through it.
 
-``rst_n`` must stay low for at least 5 ``pclk`` cycles (50 ns) with ``pclk`` running. The APB side
-is not reset by ``rst_n``, and it needs that long to finish its end of an error report that the
-reset cut short. After a shorter pulse the first error report after the release can be lost.
+``rst_n`` may be a pulse of any width. The APB side is not reset by ``rst_n`` and can still answer
+an error report that the reset cut short, so after each core reset the core takes no acknowledge for
+64 ``clk`` cycles. That wait assumes ``pclk`` at 80 MHz or faster. Up to release 1.1 ``rst_n`` had to
+stay low for at least 5 ``pclk`` cycles.
 
 
 AXI4
@@ -143,9 +144,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block into ``build/kvg/handoff/`` and then reads them
 back in a fresh session. It first brings the routed block up to date, which reruns only the stages
-whose inputs changed. None of the views is kept in the repository. ``make handoff
-BUILD_DIR=build/kvg_eco`` writes those of the ECO layout into ``build/kvg_eco/handoff/`` in the same
-way. Every view comes from ``flow/handoff.tcl``, in a session for each corner (``CORNER``), one for
+whose inputs changed. None of the views is kept in the repository. ``make fix-handoff`` writes those
+of release 1.2, the metal-only fix on the spare database, into ``build/kvg_fix/handoff/`` in the same
+way, and ``make eco-handoff`` those of release 1.1 into ``build/kvg_eco/handoff/``. Every view comes from ``flow/handoff.tcl``, in a session for each corner (``CORNER``), one for
 each mode (``MODE``), one for each Liberty view (``MODE`` and ``CORNER``) and the read-back session
 (``HANDOFF_CHECK``).
 

@@ -603,11 +603,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer. The edges below
-are the rising edges of the reset's own clock after the reset input rises. ``rst_n`` must stay low
-for at least 5 ``pclk`` cycles (50 ns) while ``pclk`` runs, so that the APB side's end of the error
-handshake is idle when the core leaves reset. After a shorter pulse that falls while a report is in
-flight, the first report after the release may be lost, because the APB side can still answer the
-report that the reset cut short.
+are the rising edges of the reset's own clock after the reset input rises. A reset pulse of any
+width is taken, down to one shorter than a cycle of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -647,10 +644,31 @@ totals and pending events. The APB registers keep their values, STATUS and ERROR
 a block whose CTRL.enable is still 1 re-enters the enabled state once the synchronized enable is
 seen, with the BASE held in the register. Bursts in flight are not delivered. The router, sequencer
 and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
-STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles. The first event after
-the release starts a new report. An event at edge 3 itself can only be a stray beat or a dropped
-credit pulse. After a pulse of at least 5 ``pclk`` cycles it sets its STATUS bit within 40 ``pclk``
-cycles and leaves ERROR_INDEX unchanged.
+STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles.
+
+A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all. The first event
+after the release starts a new report, whatever the width of the pulse. The core sends no report
+before edge 67, because until then it takes no acknowledge from the APB side: one of the report that
+the reset cut short can still arrive in that time. The first report holds every event raised from
+edge 3 until it is sent, with the index of its first marked tile, and it reaches STATUS within 40
+``pclk`` cycles of the release. An event at edge 3 itself can only be a stray beat or a dropped
+credit pulse, so it sets its STATUS bit and leaves ERROR_INDEX unchanged. Up to release 1.1 the core
+needed ``rst_n`` low for at least 5 ``pclk`` cycles, and a shorter pulse that cut a report in flight
+could lose the first report after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``clk`` edge after ``rst_n`` rises
+     - Error reports
+   * - edges 1 and 2
+     - in reset: the pending set, the request and the settle count are cleared
+   * - edges 3 to 66
+     - events collect in the pending set. The settle count runs from 1 to 64, and an acknowledge
+       that arrives meanwhile is ignored
+   * - edge 67
+     - the earliest edge at which the request of the first report rises, if an event is pending
 
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The
