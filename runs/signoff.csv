@@ -45,3 +45,26 @@ kvg-eco,setup_slack_ns,0.055945
 kvg-eco,synth_cells,41470
 kvg-eco,timed_endpoints,56254
 kvg-eco,wire_length_um,711652
+kvg-spare,bench_cycles,13955
+kvg-spare,bench_port0_latency_cycles,6
+kvg-spare,bench_port1_latency_cycles,6
+kvg-spare,bench_port2_latency_cycles,6
+kvg-spare,bench_port3_latency_cycles,6
+kvg-spare,bench_port_rate_beats_per_cycle,1
+kvg-spare,bench_slot_recycle_cycles,1
+kvg-spare,bench_tile_interval_cycles,64
+kvg-spare,cell_area_um2,7795.18
+kvg-spare,core_area_um2,53894.7
+kvg-spare,die_area_um2,56045.5
+kvg-spare,die_aspect,2
+kvg-spare,excepted_endpoints,584
+kvg-spare,exceptions,8
+kvg-spare,hold_slack_ns,0.001628
+kvg-spare,max_delays_ns,0.8
+kvg-spare,period_ns,0.8333
+kvg-spare,port_latency_spread_cycles,0
+kvg-spare,power_mw,144.291
+kvg-spare,setup_slack_ns,0.055921
+kvg-spare,synth_cells,41470
+kvg-spare,timed_endpoints,56254
+kvg-spare,wire_length_um,712074
