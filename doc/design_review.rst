@@ -5,8 +5,9 @@ The architecture was reviewed before any design work by working concrete cases t
 pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. The first review found R1 to R11. A second review of the fixed plan
 found the six cases S1 to S6. A review of the interface specification after release 1.0 found E1, and
-the testbench of its fix found E2. Every fix below is part of the specification and the interface
-specification.
+the testbench of its fix found E2, which release 1.2 fixes in metal only on spare cells. E3 lists what
+the spare plan leaves weak, and E4 a hazard noticed while E2 was fixed. Every fix below is part of the
+specification and the interface specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
@@ -187,7 +188,30 @@ runs included, are recorded in runs/.
        release, and the core takes that answer as the acknowledge of its first new report (a stray
        beat at edge 3), which is lost
      - low
-     - The interface specification requires ``rst_n`` low for at least 5 ``pclk`` cycles and allows a
-       shorter pulse to lose that first report. An RTL fix needs a counter, which is new registers in
-       the tree and the chains, and was left out of the ECO
-     - ``first_fault`` (long pulses must keep the report, short ones may lose it and nothing else)
+     - Release 1.2 (metal only, on spare cells): after each core reset the core reads the
+       acknowledge as high for 64 cycles, counted by a seven-bit settle count, so a late acknowledge
+       of the cut report finds no request. Release 1.1 asked for ``rst_n`` low for at least 5
+       ``pclk`` cycles instead
+     - ``short_reset`` (pulse widths from under one core cycle through the handshake, every report
+       after the release must arrive; fails on release 1.1), ``first_fault`` with the same rule, and
+       the mutants of ``make fix-mutants``
+   * - E3
+     - The spare plan leaves these fixes out of reach in metal: one that needs a clock gate (no spare
+       ICG), more than 12 flops within 40 um of one place (3 groups), or SLVT speed (every spare is
+       LVT). The datapath strips have one row of groups at 60 um, so a datapath register can be 50 um
+       from its nearest group, and a new flop hangs from an existing leaf, which adds its wire to that
+       leaf's latency (the fix of E2 took 14 ps of setup from paths launched on its leaf). Spare flops
+       are on no scan chain until a fix uses them, and unused spares are untested
+     - low
+     - Accepted for this block: the plan holds a counter, a compare, a synchronizer and a gated load
+       near every control register, which covers the faults found so far
+     - routed floorplan check (spare count, places and reach), the fix of E2
+   * - E4
+     - ``rst_n`` falls while the APB side captures a report. The held set is reset at a core edge that
+       is asynchronous to the ``pclk`` edge that captures it, so STATUS and ERROR_INDEX can take a
+       mix of the report's bits and zeros
+     - low
+     - None yet. The interface specification says that a cut report arrives whole or not at all, which
+       holds unless the reset lands within a flop's capture window. A fix would keep the held set
+       through ``rst_n``
+     - not tested: the testbench does not place a reset edge inside a capture window

@@ -646,7 +646,8 @@ seen, with the BASE held in the register. Bursts in flight are not delivered. Th
 and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
 STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles.
 
-A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all. The first event
+A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all, unless the reset
+lands in the capture window of the ``pclk`` edge that takes it (design review, E4). The first event
 after the release starts a new report, whatever the width of the pulse. The core sends no report
 before edge 67, because until then it takes no acknowledge from the APB side: one of the report that
 the reset cut short can still arrive in that time. The first report holds every event raised from
