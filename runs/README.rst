@@ -233,3 +233,23 @@ run.
      - 0
      - 7,720
      - 46,636
+   * - Spare trial: 24 groups of 21, and the short-reset fix on them (``spare_cells.rst``)
+     - before efcef96
+     - fix on the routed spare database, flow's extraction
+     - -320
+     - -905
+     - +1.2
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Run 9, spare database, recorded (``spare_cells.rst``)
+     - efcef96
+     - SIGNOFF PASS
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,795
+     - 47,257
