@@ -283,9 +283,9 @@ its own OCV reads it, under the mode's global derates with the view's cell at 1.
 fails if a value is timed on one side only, or if view and block differ by more than 2 ps either way
 in either pass. That bound leaves room for the interpolation in the view's tables, which stays under
 1 ps. The reports (``build/kvg/handoff/compare/kvg_MODE_CORNER.rpt``) list every port and the largest
-differences. The largest differences, view minus block, on the views of release 1.1, which ``make eco-handoff``
-wrote from the ECO layout of run 8, as written (a top with its own OCV and the view's cell at 1.0
-read the same):
+differences. The largest differences, view minus block, on the views of release 1.2, which ``make
+fix-handoff`` wrote from the layout of the metal-only fix, as written (a top with its own OCV and the
+view's cell at 1.0 read the same, and the views of release 1.1 gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,53 @@ check against the clock with the tree's latency folded in, so under the same bou
 to 239 ps (``rst_n``) and 92 to 143 ps (``presetn``) looser than the block. At the top these two ports
 should be timed by the view's own checks. The views have not yet been used in a top, and flat timing
 of the block inside a top has not been run.
+
+Input hold
+~~~~~~~~~~
+
+Sign-off times every input with a ``BUFx4_ASAP7_75t_L`` driving the pin and a minimum input delay
+of 0 from the block's mean clock arrival, and the hand-off SDC files state the same port model. Two
+scan inputs need that driver to meet hold. ``scan_in[1]`` and ``scan_in[14]`` reach the first flop
+of their chains through one buffer and about 100 um of wire, and with the driver they meet hold by
+only 3.5 and 6.7 ps at FF. The view sessions take the drivers off, as the views are written, and
+there the two ends miss: on the layout of release 1.2 the shift session at FF reads -4.42 ps at
+``port0.output_slice0.q[35]`` (chain 14) and -3.23 ps at ``fill.station_slice0.q[11]`` (chain 1),
+and nothing else fails. The function session at FF reads the same, because the kit's scan flops
+check SI whatever the level of ``scan_en``. Without a driver the data edge has no delay of its own
+(6.7 ps for ``scan_in[14]``) and an ideal transition, which speeds its wire and buffer by another 4
+ps. On the layout of release 1.1 we also timed the ports with an ideal data edge and ``clk`` driven by
+a ``BUFx4``: the scan ends then miss by up to 5.6 ps at FF and 7.2 ps at SS, and the index stream
+inputs, which keep 1 to 2 ps with the driver, by up to 1.3 ps.
+
+The top must therefore hold these inputs after the block's mean clock arrival for at least the times
+below, in both modes, counted with an ideal edge at the pin. A ``BUFx4`` or a weaker cell that
+launches at the mean arrival meets them too, since that is sign-off's port model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Minimum input delay for hold
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - 8 ps
+   * - ``idx_valid``, ``idx_data``
+     - 2 ps
+
+With these bounds every case above passes, with at least 0.4 ps to spare (release 1.1, the layout
+tool at FF and SS and OpenSTA on sign-off's extraction at FF and SS). A bound of 6 ps on ``scan_in``
+would leave -1.2 ps at SS. The Liberty views hold the hold check of every input as a table over the
+two transitions, and at an ideal edge they give the block's figures, so a top that times with them
+sees a miss. With a real driver in the top they can read up to 4 ps better than the block at
+``scan_in[14]``, because the view shows the port's wire as a plain 15.7 fF load, so the top should
+keep the bounds above even where its own timing with the views passes.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout holds 23 groups of spare cells (specification, section Spare cells), and
+the hand-off netlist holds them too, with their inputs on the groups' tie cells and their outputs
+open. A top flow must keep them. ``make spare-layout`` writes the list of every spare, with its
+name, type, group, group centre and place in um, to ``build/kvg_spare/spares.tsv``. The fix of
+release 1.2 took 35 of them, listed in ``build/kvg_fix/spares_used.tsv``, and the other 540 are free
+for a later change in the metal layers.
