@@ -192,9 +192,9 @@ runs included, are recorded in runs/.
        acknowledge as high for 64 cycles, counted by a seven-bit settle count, so a late acknowledge
        of the cut report finds no request. Release 1.1 asked for ``rst_n`` low for at least 5
        ``pclk`` cycles instead
-     - ``short_reset`` (pulse widths from under one core cycle through the handshake, every report
-       after the release must arrive; fails on release 1.1), ``first_fault`` with the same rule, and
-       the mutants of ``make fix-mutants``
+     - ``first_fault``, its core reset part (234 trials, pulses from 0.4 of a core cycle through the
+       handshake, every report after the release must arrive, none before edge 67; fails on release
+       1.1), and the 18 mutants of ``make fix-mutants``
    * - E3
      - The spare plan leaves these fixes out of reach in metal: one that needs a clock gate (no spare
        ICG), more than 12 flops within 40 um of one place (3 groups), or SLVT speed (every spare is

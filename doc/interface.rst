@@ -669,7 +669,8 @@ could lose the first report after the release.
      - events collect in the pending set. The settle count runs from 1 to 64, and an acknowledge
        that arrives meanwhile is ignored
    * - edge 67
-     - the earliest edge at which the request of the first report rises, if an event is pending
+     - the request of the first report rises, if an event is pending. The report is taken into
+       STATUS at the fourth or fifth ``pclk`` edge after edge 67
 
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The

@@ -6,7 +6,7 @@
 FIX_DIR := build/kvg_fix
 FIX_SRC := $(FIX_DIR)/src
 FIX_PATCHES := $(ECO_PATCHES) eco/rtl_1_2.patch eco/tb_1_2.patch
-FIX_BENCH_RUNS := $(ECO_BENCH_RUNS) +test=short_reset
+FIX_BENCH_RUNS := $(ECO_BENCH_RUNS)
 FIX_CONFIG := signoff/kvg_fix.toml
 FIX_SIGNOFF_OUT := $(FIX_DIR)/signoff
 FIX_SUBMAKE = $(MAKE) BUILD_DIR=$(FIX_DIR) $(foreach file,final.odb final.def final.v final.gds synth.v,-o $(FIX_DIR)/$(file))
