@@ -97,7 +97,10 @@ eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) -D build_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/kvg | tee $(ECO_DIR)/logs/signoff.log
 	$(MAKE) eco-checks
 
-eco-checks: eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-bus-plan-routed eco-mutants eco-mutants-fails
+# The bus plan's table is that of release 1.2, so the routed bus check of
+# release 1.1 (eco-bus-plan-routed) is left out here, as that of release 1.0
+# is: its own table stays at the commit of release 1.1.
+eco-checks: eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-mutants eco-mutants-fails
 
 eco-scan-shift: $(ECO_DIR)/final.v
 	@mkdir -p $(ECO_DIR)/simchk

@@ -1,5 +1,5 @@
 name,figure,value
-kvg,bench_cycles,13955
+kvg,bench_cycles,13643
 kvg,bench_port0_latency_cycles,6
 kvg,bench_port1_latency_cycles,6
 kvg,bench_port2_latency_cycles,6
@@ -22,7 +22,7 @@ kvg,setup_slack_ns,0.056005
 kvg,synth_cells,41345
 kvg,timed_endpoints,56254
 kvg,wire_length_um,707564
-kvg-eco,bench_cycles,13955
+kvg-eco,bench_cycles,13643
 kvg-eco,bench_port0_latency_cycles,6
 kvg-eco,bench_port1_latency_cycles,6
 kvg-eco,bench_port2_latency_cycles,6
@@ -45,7 +45,30 @@ kvg-eco,setup_slack_ns,0.055945
 kvg-eco,synth_cells,41470
 kvg-eco,timed_endpoints,56254
 kvg-eco,wire_length_um,711652
-kvg-spare,bench_cycles,13955
+kvg-fix,bench_cycles,13643
+kvg-fix,bench_port0_latency_cycles,6
+kvg-fix,bench_port1_latency_cycles,6
+kvg-fix,bench_port2_latency_cycles,6
+kvg-fix,bench_port3_latency_cycles,6
+kvg-fix,bench_port_rate_beats_per_cycle,1
+kvg-fix,bench_slot_recycle_cycles,1
+kvg-fix,bench_tile_interval_cycles,64
+kvg-fix,cell_area_um2,7795.18
+kvg-fix,core_area_um2,53894.7
+kvg-fix,die_area_um2,56045.5
+kvg-fix,die_aspect,2
+kvg-fix,excepted_endpoints,584
+kvg-fix,exceptions,8
+kvg-fix,hold_slack_ns,0.001628
+kvg-fix,max_delays_ns,0.8
+kvg-fix,period_ns,0.8333
+kvg-fix,port_latency_spread_cycles,0
+kvg-fix,power_mw,144.31
+kvg-fix,setup_slack_ns,0.055866
+kvg-fix,synth_cells,41299
+kvg-fix,timed_endpoints,56282
+kvg-fix,wire_length_um,713037
+kvg-spare,bench_cycles,13643
 kvg-spare,bench_port0_latency_cycles,6
 kvg-spare,bench_port1_latency_cycles,6
 kvg-spare,bench_port2_latency_cycles,6
