@@ -253,3 +253,13 @@ run.
      - 0
      - 7,795
      - 47,257
+   * - Run 10, metal-only fix of release 1.2, recorded (``short_reset_fix.rst``)
+     - be893f6
+     - SIGNOFF PASS
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,795
+     - 47,257
