@@ -21,7 +21,7 @@ FIX_PATCH_RTL = $(FIX_SRC)/rtl/kvg_event_sync.sv $(FIX_SRC)/rtl/kvg_sync2.sv
 
 ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR) $(SPARE_DIR) $(FIX_DIR))),)
 
-.PHONY: fix-src fix-synth fix-layout fix-gds fix-function fix-signoff fix-checks fix-scan-shift fix-reset-x fix-reset-x-netlist fix-check-routed fix-hold-compare fix-bus-plan-routed fix-mutants fix-mutants-fails fix-bus-plan fix-handoff fix-picture
+.PHONY: fix-src fix-synth fix-layout fix-gds fix-function fix-signoff fix-checks fix-scan-shift fix-reset-x fix-reset-x-netlist fix-check-routed fix-hold-compare fix-bus-plan-routed fix-mutants fix-mutants-fails fix-bus-plan fix-handoff fix-picture fix-picture-routed
 
 # Patched copies
 fix-src: $(FIX_DIR)/design.json
@@ -137,6 +137,12 @@ fix-bus-plan: $(FIX_DIR)/final.odb
 # Hand-off views of the fix's layout, read back and compared with the block
 fix-handoff: $(FIX_DIR)/final.gds
 	$(FIX_SUBMAKE) handoff handoff-check-fails handoff-compare
+
+# The routed picture of the fix's layout. Its rule lies in the main Makefile,
+# whose chain would rebuild release 1.0 into the fix's folder from synthesis
+# on: the submake takes the fix's layout files as they are.
+fix-picture-routed: $(FIX_DIR)/final.def
+	$(FIX_SUBMAKE) picture-routed
 
 fix-picture: $(FIX_DIR)/kvg_spares.png
 

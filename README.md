@@ -141,8 +141,9 @@ passes `--release` or `--record`). `make fix-handoff` writes and reads back the 
 release 1.2 (GDS, netlist, LEF with supply pins, SPEF at SS, TT and FF, Liberty views with the
 block's OCV for the function mode at SS, TT and FF and for scan shift at SS and FF, SDC for each
 mode) and compares each Liberty view with the block (`make eco-handoff` and `make handoff` do the
-same for releases 1.1 and 1.0). `make picture fix-picture` and `make picture-routed
-BUILD_DIR=build/kvg_fix` draw the pictures, and `make model` runs the Murphi models (outside CI).
+same for releases 1.1 and 1.0). `make picture fix-picture fix-picture-routed` draw the
+pictures (`make picture-routed` with `BUILD_DIR` set to a later layout's folder would rebuild release
+1.0 into it), and `make model` runs the Murphi models (outside CI).
 
 The project needs the `signoff` command, which is its sign-off, and the design tools that
 [tools/README.rst](tools/README.rst) lists with their versions and the step each one runs. The open
