@@ -263,3 +263,13 @@ run.
      - 0
      - 7,795
      - 47,257
+   * - Release run of release 1.2 (``release_1_2.rst``)
+     - 545eee2
+     - SIGNOFF PASS at the release bars, all four levels
+     - +55.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,795
+     - 47,257

@@ -12,16 +12,15 @@ report, made in the metal layers alone on those spares.
 ![Placed layout by unit](runs/kvg_placed.png)
 
 The picture is the placed design, which every release shares, drawn by `make picture` in the release
-run of release 1.1 (commit f4062a7). Standard cells are coloured by unit: blue index queue and
+run of release 1.2 (commit 545eee2). Standard cells are coloured by unit: blue index queue and
 window, magenta look-ahead and slot table, green fetch and fill, red bank read registers, cyan
 crossbar and stations, yellow port output registers, dark green APB and crossings, grey the rest
 (step FIFO, delivery, event collection, bank access registers). The 16 slot macros stand in eight
 R180/MX units across the middle with open channels, and the index queue macros at the west end of
-the south strip. [runs/kvg_spares.png](runs/kvg_spares.png) shows the spare groups with the 35 spares that the fix
-of release 1.2 uses, drawn by `make fix-picture` on the layout of run 10,
-[runs/kvg_routed.png](runs/kvg_routed.png) the routed ECO layout of release 1.1 with each 512-bit bus
-in its own colour, and [runs/kvg_eco_cells.png](runs/kvg_eco_cells.png) the cells that the ECO of
-release 1.1 added, both from the release run of release 1.1.
+the south strip. [runs/kvg_spares.png](runs/kvg_spares.png) shows the spare groups with the 35 spares
+that the fix of release 1.2 uses, and [runs/kvg_routed.png](runs/kvg_routed.png) the routed layout of
+release 1.2 with each 512-bit bus in its own colour, both from the same release run;
+[runs/kvg_eco_cells.png](runs/kvg_eco_cells.png) shows the cells that the ECO of release 1.1 added.
 
 ## Releases
 
@@ -31,7 +30,7 @@ Clones of main carry no tags, so each release is named here by its commit.
 |---|---|---|---|---|
 | 1.0 | 0838c48 (tag `v1.0`) | `build/kvg`, layout of cc6bc2a | run 6 (recorded), release run on 0838c48 ([runs/release.rst](runs/release.rst)) | first release |
 | 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | run 8 (recorded, layout of a7fcf31), release run on f4062a7 ([runs/release_1_1.rst](runs/release_1_1.rst)) | ERROR_INDEX names the first fault of a group; Liberty views with the block's OCV, and scan-shift views; `rst_n` must stay low for 5 `pclk` cycles |
-| 1.2 | the commit that the release run names | `build/kvg_spare`, spare cells on the routed database of 1.1; `build/kvg_fix`, the fix in metal only on it | run 9 (spare database) and run 10 (fix), both recorded; release run pending | 23 groups of spare cells (575 spares); `rst_n` of any width loses no error report (design review E2); input hold bounds for the top; faster testbench |
+| 1.2 | 545eee2 | `build/kvg_spare`, spare cells on the routed database of 1.1; `build/kvg_fix`, the fix in metal only on it | run 9 (spare database) and run 10 (fix), both recorded; release run on 545eee2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | 23 groups of spare cells (575 spares); `rst_n` of any width loses no error report (design review E2); input hold bounds for the top; faster testbench |
 
 `make gds` still builds the database of release 1.0 from its own RTL, testbench, constraints and
 layout scripts, which the later releases leave as they are, `make eco-gds` builds release 1.1 on it
@@ -72,9 +71,11 @@ estimate of SRAM power, so they are estimates.
 
 ## What is closed and what is open
 
-**Signed off.** Release 1.1 is signed off (run 8 and its release run on f4062a7). The release run of
-release 1.2 is pending: it is to rebuild every layout of the chain from a clean clone and sign each
-off at the release bars. Run 9, the
+**Signed off.** Release 1.2 is signed off: its release run on a clean clone of 545eee2 gave SIGNOFF
+PASS at the release bars for all four layouts of the chain (kvg 29 passed, kvg-eco, kvg-spare and
+kvg-fix 30 each, record checks among them), with every final DEF byte for byte as before
+([runs/release_1_2.rst](runs/release_1_2.rst), which also tells how the fix's part was run a second
+time in that clone). Run 9, the
 recorded sign-off of the spare database, and run 10, the recorded sign-off of the fix, gave SIGNOFF
 PASS (29 passed each; frozen, equivalence and the RTL check among them). The fix's [frozen] table
 keeps the base layers of the spare database, so sign-off saw no cell added, removed, resized or
@@ -110,6 +111,9 @@ These are left open, and none of them is a sign-off item:
   would move the misses to the fill stations and come within 3 ps of the port skew limit.
 - Port 3 crosses the macro row twice, because the placer puts some of its crossbar and station
   registers in the south strip. A region that kept them north cost 48 ps of setup and 3,200 cells.
+- The release run of release 1.2, with sign-off version 1.6d, read 145.6 mW on every layout against
+  the 144.3 mW that runs 6 to 10 recorded; the record checks held it within their tolerance, and the
+  table above keeps the recorded figure.
 - The DRC deck runs on 116 of the die's 578 windows a draw.
 - `scan_en` has no arcs in the Liberty views, since both modes hold it constant, and no top-level
   flat timing has been run with the views.
