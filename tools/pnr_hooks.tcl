@@ -25,3 +25,16 @@ proc kvg_routed_repair {setup_margin hold_margin} {
 proc kvg_signoff_delays {} {
   set ::sta_joint_inputs 0
 }
+
+# Optimization effort and the price of speed
+# A grade may set optimization_effort (normal, high or top) and
+# area_per_period (percent of area that 1% of the period is worth); the layout
+# tool's defaults stand where it sets neither.
+proc kvg_optimization_settings {} {
+  if {[info exists ::optimization_effort]} {
+    set_effort $::optimization_effort
+  }
+  if {[info exists ::area_per_period]} {
+    set_opt_config -area_per_period $::area_per_period
+  }
+}
