@@ -1,5 +1,10 @@
 # Clocks, derates, drivers and port budgets shared by every mode (ps, fF)
-# The including file sets core_period, apb_period, scan_budget and any case analysis first.
+# The including file sets core_period, apb_period, scan_budget and any case analysis first, and may
+# set path_bound, the bound on crossings and reset inputs.
+
+if {![info exists path_bound]} {
+    set path_bound 800
+}
 
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]
@@ -61,18 +66,18 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Resets
 # rst_n and presetn are asynchronous and reach only the clear pins of their own two-flop synchronizers,
-# so we bound those paths to 800 ps and drop removal, which has no meaning for an unrelated edge.
+# so we bound those paths to path_bound and drop removal, which has no meaning for an unrelated edge.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
-set_max_delay -ignore_clock_latency 800 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $path_bound -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock domain crossings
 # pclk and clk are asynchronous. Every path between them ends in a two-flop synchronizer or in data
-# held stable by a handshake (BASE, error events, counter copies), so we bound each path to 800 ps
+# held stable by a handshake (BASE, error events, counter copies), so we bound each path to path_bound
 # to keep the skew between held bits below one core period, and drop hold, which has no fixed edge.
-set_max_delay -ignore_clock_latency 800 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 800 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $path_bound -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $path_bound -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 

@@ -15,7 +15,7 @@ spare-layout: $(SPARE_DIR)/final.odb
 
 $(SPARE_DIR)/layout.inputs: $(ECO_DIR)/final.odb FORCE
 	@mkdir -p $(SPARE_DIR)/logs
-	@sha256sum $(ECO_DIR)/final.odb $(CONSTRAINTS) $(FLOW_COMMON) $(ECO_HOOKS) flow/spare_plan.tcl flow/spare_cells.tcl flow/clock_report.tcl tools/tools.mk > $@.new
+	@sha256sum $(ECO_DIR)/final.odb $(CONSTRAINTS) $(FLOW_COMMON) $(ECO_HOOKS) flow/spare_plan.tcl flow/spare_groups.tcl flow/spare_cells.tcl flow/clock_report.tcl tools/tools.mk > $@.new
 	@echo '$(PNR_VERSION) $(ECO_PNR_RUN)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

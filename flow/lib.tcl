@@ -38,10 +38,11 @@ proc kvg_read_liberty {corner} {
 }
 
 proc kvg_read_sdc {} {
+  global sdc_prefix
   if {[info exists ::env(SDC_FILE)]} {
     read_sdc $::env(SDC_FILE)
   } else {
-    read_sdc constraints/kvg_flow.sdc
+    read_sdc ${sdc_prefix}_flow.sdc
   }
 }
 
@@ -62,6 +63,7 @@ proc kvg_open {stage corner} {
   read_db $build_dir/$stage.odb
   kvg_read_sdc
   kvg_set_rc
+  kvg_optimization_settings
 }
 
 proc kvg_save {stage} {
@@ -89,6 +91,41 @@ proc kvg_port_names {patterns} {
 }
 
 proc kvg_place_pins {} {
+  global pin_table
+  if {[info exists pin_table]} {
+    kvg_place_pins_from_table $pin_table
+    return
+  }
+  kvg_place_pins_by_region
+}
+
+# Pins from a table
+# A later grade takes every signal pin's layer and box from the table of the
+# first grade's layout, so that it drops into the same place on the chip.
+proc kvg_place_pins_from_table {table} {
+  source $table
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {[llength $pin_places] != [llength [kvg_port_names *]]} {
+    error "$table holds [llength $pin_places] pins, the design has [llength [kvg_port_names *]] ports"
+  }
+  foreach entry $pin_places {
+    lassign $entry name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "$table: no port $name or no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+}
+
+proc kvg_place_pins_by_region {} {
   global row_x unit_width die_height pin_corner_avoidance row_y ram_height pin_hor_layers pin_ver_layers
   set row_top [expr {$row_y + $ram_height}]
   set row_middle [expr {$row_x + 4 * $unit_width}]
@@ -245,6 +282,7 @@ proc kvg_open_corners {stage} {
   read_db $build_dir/$stage.odb
   kvg_read_sdc
   kvg_set_rc
+  kvg_optimization_settings
 }
 
 # Clock arrivals

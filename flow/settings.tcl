@@ -13,6 +13,10 @@ set tap_master TAPCELL_ASAP7_75t_L
 set ram_master fakeram_256x128
 set queue_master fakeregfile_64x64
 
+# Constraints
+# Each mode's file is the prefix with _MODE.sdc, the layout's with _flow.sdc.
+set sdc_prefix constraints/kvg
+
 # Outline
 # The core holds standard cells (scan flops and taps included) and macros at 56%
 # utilization, measured on the placed scan netlist before the clock tree. The die,
@@ -123,3 +127,9 @@ set setup_margin 0.0
 # 3.9 ps less slack than the flow's extraction (make hold-compare), the most on
 # paths from input ports. The flow keeps 2 ps in hand, within that difference.
 set hold_margin 2.0
+
+# Speed grade
+# The 1300 MHz grade sets its own values last, from the file that KVG_GRADE_SETTINGS names.
+if {[info exists ::env(KVG_GRADE_SETTINGS)]} {
+  source $::env(KVG_GRADE_SETTINGS)
+}
