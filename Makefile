@@ -21,8 +21,9 @@ DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/kvg.toml
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl $(PNR_HOOKS)
+CONSTRAINTS := $(filter-out constraints/kvg_1300_%,$(sort $(wildcard constraints/*.sdc)))
+SYNTH_SDC := constraints/kvg_func.sdc
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl flow/scan.tcl $(PNR_HOOKS) $(KVG_GRADE_SETTINGS) $(GRADE_FLOW_INPUTS)
 
 .PHONY: all synth floorplan pdn place cts route eco gds signoff equiv early check-floorplan check-routed check-floorplan-fails function model test picture picture-routed power-sources print-test-steps clean FORCE
 
@@ -50,7 +51,7 @@ $(BUILD_DIR)/synth.inputs: FORCE
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
-	$(SYNTH_RUN) $(BUILD_DIR) $(BUILD_DIR)/rtl.f constraints/kvg_func.sdc 2>&1 | tee $(LOG_DIR)/synth.log
+	$(SYNTH_RUN) $(BUILD_DIR) $(BUILD_DIR)/rtl.f $(SYNTH_SDC) 2>&1 | tee $(LOG_DIR)/synth.log
 	test -s $@
 
 # Layout stages
@@ -407,7 +408,8 @@ signoff: gds
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-TEST_STEPS := function eco-function fix-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
+TEST_STEPS := function eco-function fix-function grade-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early \
+    grade-place grade-check-floorplan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early
 
 test: $(TEST_STEPS)
 
@@ -453,3 +455,4 @@ power-sources: $(BUILD_DIR)/pdn.odb
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal_fix.mk
+include grade/grade.mk

@@ -36,8 +36,20 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Reports
+# Spare cells
+# A grade that carries its spares from the start places the groups of the
+# spare plan into free sites here, before the clock tree, and lists them.
 set block [ord::get_db_block]
+if {$spares_at_placement} {
+  source flow/spare_plan.tcl
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  source flow/spare_groups.tcl
+  spare_write_list $build_dir/spares.tsv
+  check_placement -verbose
+}
+
+# Reports
 set cells 0
 set slvt 0
 set std_area 0.0

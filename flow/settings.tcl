@@ -120,6 +120,11 @@ foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
 set routing_adjustment 0.25
 set place_density 0.62
 set slvt_share_limit 0.25
+
+# Spare cells
+# The first grade got its spares by ECO on the routed database; a later
+# grade places them with the design.
+set spares_at_placement 0
 set setup_margin 0.0
 
 # Hold margin of every repair

@@ -1,0 +1,108 @@
+# The 1300 MHz grade (release 2.0): the RTL of release 1.2 implemented again
+# from synthesis at the grade's period, in the same die and pins, in
+# $(GRADE_DIR). The grade's chain is the main Makefile's, run on that folder
+# with the grade's design file, constraints and layout settings.
+
+GRADE_DIR := build/kvg_1300
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_2.patch eco/tb_1_2.patch
+GRADE_BENCH_RUNS := +test=first_fault
+GRADE_CONFIG := signoff/kvg_1300.toml
+GRADE_SETTINGS := grade/settings.tcl
+GRADE_PIN_TABLE := grade/pins_1_2.tcl
+GRADE_SIGNOFF_OUT := $(GRADE_DIR)/signoff
+
+# The period and the bounds stand in the grade's constraints alone.
+GRADE_SDC := constraints/kvg_1300
+GRADE_CONSTRAINTS := $(sort $(wildcard $(GRADE_SDC)_*.sdc)) constraints/kvg_common.sdc
+GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(GRADE_SDC)_grade.sdc)
+GRADE_PERIOD_NS := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
+
+GRADE_SUBMAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+    SYNTH_SDC=$(GRADE_SDC)_func.sdc CONSTRAINTS='$(GRADE_CONSTRAINTS)' KVG_GRADE_SETTINGS=$(GRADE_SETTINGS) GRADE_FLOW_INPUTS=$(GRADE_PIN_TABLE) \
+    SIMCHK_DIR=$(GRADE_DIR)/simchk
+
+# The grade's pins are held to those of release 1.2, whose layouts all keep
+# the pins of release 1.0: the placed design in continuous integration, the
+# hand-off abstract in sign-off.
+GRADE_PIN_REFERENCE_PLACED := build/kvg/place.def
+GRADE_PIN_REFERENCE := build/kvg_fix/handoff/kvg.lef
+
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(GRADE_DIR)))
+
+.PHONY: grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
+    grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed
+
+# Patched copy of release 1.2
+grade-src: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/src.inputs: FORCE
+	@mkdir -p $(GRADE_DIR)/logs
+	@test -n "$(GRADE_PERIOD_PS)" || { echo "$(GRADE_SDC)_grade.sdc sets no core_period"; exit 1; }
+	@sha256sum $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(GRADE_PATCHES) grade/design_json.py $(GRADE_SDC)_grade.sdc > $@.new
+	@echo 'patch -p1 $(GRADE_BENCH_RUNS) $(GRADE_PERIOD_NS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch; done
+	python3 grade/design_json.py $(DESIGN_JSON) $@ $(GRADE_SRC) $(GRADE_PERIOD_NS) $(GRADE_SDC)_flow.sdc $(GRADE_BENCH_RUNS)
+
+# Layout stages, in the main chain
+grade-synth: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) synth
+
+grade-place: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) place
+
+grade-gds: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) gds
+
+# The locked testbench of release 1.2 at the grade's period
+grade-function: $(GRADE_DIR)/design.json
+	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_DIR) --only lock,design,bench --out $(GRADE_SIGNOFF_OUT)/function -j 8
+
+grade-equiv: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) equiv
+
+grade-early: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) early
+
+grade-check-floorplan: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) check-floorplan
+
+grade-scan-shift: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) scan-shift
+
+# Pins against release 1.2
+# The grade places its pins from a table of the layout of release 1.2, which
+# grade-pin-table writes again from the fix's final layout.
+grade-pin-table: $(FIX_DIR)/final.def
+	python3 flow/pin_table.py $< $(GRADE_PIN_TABLE)
+
+grade-pins-placed: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) place
+	$(MAKE) place
+	python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE_PLACED) $(GRADE_DIR)/place.def
+
+grade-pins: $(GRADE_DIR)/handoff/kvg.lef $(GRADE_PIN_REFERENCE)
+	python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE) $(GRADE_DIR)/handoff/kvg.lef
+
+# The comparison must reject the grade's placed design with one pin moved by a track.
+grade-pins-fails: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) place
+	$(MAKE) place
+	python3 tests/move_pin.py $(GRADE_DIR)/place.def $(GRADE_DIR)/pins_bad.def --pin 'cons2_error' --dy 0.144
+	! python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE_PLACED) $(GRADE_DIR)/pins_bad.def > $(GRADE_DIR)/logs/compare_pins_bad.log
+	grep -q '^FAIL pin cons2_error: ' $(GRADE_DIR)/logs/compare_pins_bad.log
+	@echo "pin comparison rejects cons2_error moved by 0.144 um along its edge ($$(tail -1 $(GRADE_DIR)/logs/compare_pins_bad.log))"
+
+$(GRADE_DIR)/handoff/kvg.lef: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) handoff
+
+$(GRADE_PIN_REFERENCE):
+	$(MAKE) fix-handoff
+
+endif
