@@ -295,6 +295,7 @@ check-floorplan-fails:
 BUS_PLAN_DIR := $(BUILD_DIR)
 BUS_PLAN_SIGNOFF := $(SIGNOFF_OUT)/kvg
 BUS_PLAN_RUN := the routed layout in $(BUILD_DIR) and its sign-off run
+BUS_PLAN_DOC := doc/bus_plan.rst
 
 .PHONY: bus-plan check-bus-plan bus-plan-routed check-bus-plan-routed check-bus-plan-fails
 
@@ -313,14 +314,14 @@ $(BUS_PLAN_DIR)/bus_plan.json: FORCE
 	test -s $@
 
 check-bus-plan: $(BUS_PLAN_DIR)/bus_plan_placed.json
-	python3 flow/check_bus_plan.py --plan $< doc/bus_plan.rst
+	python3 flow/check_bus_plan.py --plan $< $(BUS_PLAN_DOC)
 
 bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json
-	python3 flow/bus_plan_table.py $< doc/bus_plan.rst --bench '$(BUS_PLAN_SIGNOFF)/bench/run.test=workload.log' --run '$(BUS_PLAN_RUN)'
-	python3 flow/check_bus_plan.py --routed --plan $< doc/bus_plan.rst
+	python3 flow/bus_plan_table.py $< $(BUS_PLAN_DOC) --bench '$(BUS_PLAN_SIGNOFF)/bench/run.test=workload.log' --run '$(BUS_PLAN_RUN)'
+	python3 flow/check_bus_plan.py --routed --plan $< $(BUS_PLAN_DOC)
 
 check-bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json
-	python3 flow/check_bus_plan.py --routed --plan $< doc/bus_plan.rst
+	python3 flow/check_bus_plan.py --routed --plan $< $(BUS_PLAN_DOC)
 
 # The check must reject a table with one width and one station count wrong and a row left out.
 check-bus-plan-fails: $(BUS_PLAN_DIR)/bus_plan_placed.json

@@ -279,7 +279,9 @@ proc kvg_gate_head {gate} {
 set all_registers {}
 set input_registers {}
 foreach inst [$block getInsts] {
-  if {![kvg_is_register $inst]} {
+  # Spare flops stay clocked by a tie cell until a fix wires them, so they
+  # have no clock arrival. They are the only registers kept from repair.
+  if {![kvg_is_register $inst] || [$inst isDoNotTouch]} {
     continue
   }
   lappend all_registers [$inst getName]

@@ -18,7 +18,8 @@ GRADE_CONSTRAINTS := $(sort $(wildcard $(GRADE_SDC)_*.sdc)) constraints/kvg_comm
 GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(GRADE_SDC)_grade.sdc)
 GRADE_PERIOD_NS := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
 
-GRADE_SUBMAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+GRADE_BUS_PLAN := doc/bus_plan_1300.rst
+GRADE_SUBMAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) BUS_PLAN_DOC=$(GRADE_BUS_PLAN) DESIGN_JSON=$(GRADE_DIR)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) \
     SYNTH_SDC=$(GRADE_SDC)_func.sdc CONSTRAINTS='$(GRADE_CONSTRAINTS)' KVG_GRADE_SETTINGS=$(GRADE_SETTINGS) GRADE_FLOW_INPUTS=$(GRADE_PIN_TABLE) \
     SIMCHK_DIR=$(GRADE_DIR)/simchk
 
@@ -30,7 +31,7 @@ GRADE_PIN_REFERENCE := build/kvg_fix/handoff/kvg.lef
 
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(GRADE_DIR)))
 
-.PHONY: grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
+.PHONY: grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
     grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed
 
 # Patched copy of release 1.2
@@ -98,6 +99,47 @@ grade-pins-fails: $(GRADE_DIR)/design.json
 	! python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE_PLACED) $(GRADE_DIR)/pins_bad.def > $(GRADE_DIR)/logs/compare_pins_bad.log
 	grep -q '^FAIL pin cons2_error: ' $(GRADE_DIR)/logs/compare_pins_bad.log
 	@echo "pin comparison rejects cons2_error moved by 0.144 um along its edge ($$(tail -1 $(GRADE_DIR)/logs/compare_pins_bad.log))"
+
+# Sign-off of the grade, then our own checks on it
+grade-signoff: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) gds
+	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT)/kvg | tee $(GRADE_DIR)/logs/signoff.log
+	$(MAKE) grade-checks
+
+grade-checks: grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-pins grade-hold-compare grade-path-report grade-bus-plan-routed
+
+grade-reset-x: $(GRADE_DIR)/design.json
+	@mkdir -p $(GRADE_DIR)/simchk
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_x.py $(foreach file,$(RTL_FILES),--replace $(file)=$(GRADE_SRC)/$(file)) --work $(GRADE_DIR)/simchk/reset 2>&1 | tee $(GRADE_DIR)/simchk/reset_x.log
+
+grade-reset-x-netlist: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) gds
+	@mkdir -p $(GRADE_DIR)/simchk
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/reset_x.py --netlist $(GRADE_DIR)/final.v --work $(GRADE_DIR)/simchk/reset_netlist 2>&1 | tee $(GRADE_DIR)/simchk/reset_x_netlist.log
+
+# Routed floorplan, SLVT share and the spares placed with the design
+grade-check-routed: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) gds
+	python3 flow/check_floorplan.py --routed --spares $(GRADE_DIR)/spares.tsv $(GRADE_DIR)/final.def
+
+grade-hold-compare: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) hold-report hold-compare
+
+grade-path-report: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) path-report
+
+grade-bus-plan-routed: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) check-bus-plan-routed
+
+# The grade's bus plan table from its layout and sign-off run (rewrites $(GRADE_BUS_PLAN))
+grade-bus-plan: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='the 1300 MHz grade in $(GRADE_DIR) and its sign-off run'
+
+grade-handoff: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) gds handoff handoff-check-fails handoff-compare
+
+grade-picture: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) picture picture-routed
 
 $(GRADE_DIR)/handoff/kvg.lef: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) handoff
