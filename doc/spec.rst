@@ -679,3 +679,116 @@ Sixteen slots are enough for the full rate while the memory's latency stays belo
 (790 ns). At one tile every 64 cycles, a slot is held for about 2 cycles before its AR, the memory
 latency, 64 beats of fill and 2 cycles to its last grant, and 16 slots cover 16 x 64 = 1,024 of those
 cycles.
+
+
+1300 MHz grade
+--------------
+
+Chips on 10.4 Gb/s channels need the block at 1.3 GHz, because one channel's 64 bits then deliver a
+64-byte beat every 769 ps. The 1300 MHz grade is the function of release 1.2 (the RTL of release 1.0
+with the patches of releases 1.1 and 1.2, ``LOOKAHEAD`` at 6) implemented again from synthesis in
+the same die, with every pin at the same place, on the same layer and in the same order, so that the
+chip's floorplan and the abstract of the first grade stay valid. Its sign-off level is ``kvg-1300``
+with its own limits. Clocks, modes, ports and port budgets in picoseconds are those of the first
+grade, because the wires to the neighbours do not get shorter.
+
+The grade is built in ``build/kvg_1300`` by the same layout scripts as release 1.0, with the settings
+in ``grade/settings.tcl`` on top. The core period (769.2 ps) and the bound on every crossing and
+reset input (750 ps, below one period) stand in ``constraints/kvg_1300_grade.sdc`` alone. The
+testbench of release 1.2 runs unchanged at the grade's period (``+period_ns=0.7692``).
+
+Budget at 769 ps
+~~~~~~~~~~~~~~~~
+
+The setup uncertainty takes 25 ps and the 5% late derate about 33 ps on a full path, which leaves
+about 710 ps for logic and wire. Every class of the 1.2 layout loses the 64.1 ps between the two
+periods, port paths included, since their outside delays stay as they are. The table moves each
+class of the signed-off 1.2 layout by that amount (sign-off's slack, from the path classes of the
+worst path report of release 1.0, whose timing releases 1.1 and 1.2 keep within 0.1 ps).
+
+.. table:: Path classes at the grade's period
+
+   ==================================  ==========  ==========  ================================================
+   Class                               1.2 (ps)    at 769 ps   How the grade meets it
+   ==================================  ==========  ==========  ================================================
+   look-ahead compare and window       +55.8       -8.3        synthesis at 769 ps, SLVT on the compare and
+   shift                                                       select cones
+   slot recycle loop                   +59.5       -4.6        as above; the loop stays one cycle
+   event and hit totals                +66.3       +2.2        watched from placement on
+   credit inputs                       +93.1       +29.0       input registers at their pins; no tighter
+                                                               control cluster
+   one-bit port outputs                +114.3      +50.2       ``consN_valid``, ``_last`` and ``_error``
+   (``cons2_error`` worst)             (+77.9 in   (+13.8)     registers at their pins, in the port bands
+                                       the flow)
+   512-bit port outputs                +155        +91         output registers in the port bands
+   crossbar and station hops           +234.4      +170.3      as in 1.2
+   fill station to macro               +262.3      +198.2      macro clock lead as in 1.2
+   macro read to bank read register    +556.6      +492.5      macro clock lead as in 1.2
+   AXI input register to fill station  +615.2      +551.1      as in 1.2
+   crossings, ``pclk`` to ``clk``      +327.0      +277.0      bound 750 ps, so 50 ps less, whatever the period
+   reset inputs to synchronizers       +330.1      +280.1      bound 750 ps
+   scan shift at 10 ns                 +327.0      +277.0      worst is the crossing above
+   ==================================  ==========  ==========  ================================================
+
+The two classes that fail are one loop. The window's words are compared with the 16 slot tags,
+resolved lane by lane, counted into the window shift and the step register, and the shift selects the
+window's next words, all in one cycle. The slot recycle loop joins it through the free test, which
+stops the look-ahead before a miss when no slot is free. Neither can take a register without
+changing the function, so the grade gets the time from the cells. The first grade's netlist was
+synthesized for 833 ps, so the grade is synthesized again at its own period, which lets synthesis
+choose faster structures for the compares and the address adder. The layout's repair then takes
+SLVT cells onto the cones that still miss. The SLVT cells of ASAP7 are about 17% faster at the slow
+corner, and the five LVT cells of the compare at the head of the window path gain about 23 ps
+as SLVT (worst path report of release 1.0).
+
+The event and hit totals and the credit inputs cross the south strip and the row. Pulling the
+control logic into a tighter cluster would lengthen them, so the scheduler keeps the place that the
+placer gives it, as in 1.2. The one-bit port outputs keep their registers in the port bands at
+their pins. The layout tool's timer reads output paths 20 to 40 ps tighter than sign-off (worst path
+report of release 1.0), so the repair works against a pessimistic figure there, which is safe.
+
+The SRAM, station, AXI and index paths keep 170 ps or more and are not worked. Their port budgets
+inside the block shrink by the same 64 ps, to 324 ps from an output register to its pin and 294 ps
+from a credit pin to its register, before the derate.
+
+SLVT share
+~~~~~~~~~~
+
+Release 1.2 has 4.5% SLVT cells. If every cell of the scheduler went SLVT (about 6,000 logic cells and
+1,300 flip-flops), the share would be about 15% of the 49,000 placed cells, well inside the 25%
+limit. The place stage stops if the share passes the limit, and the routed floorplan check reads it
+again.
+
+Hold, skew, power and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, but the extra SLVT cells make the shortest paths faster at the
+fast corner. Release 1.2 met hold at FF by +1.6 ps, on scan hops and scan inputs that stay LVT, so
+the grade keeps the flow's 2 ps hold margin and the hold compare against sign-off, and watches hold
+from placement on.
+
+Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival. The
+limit falls from 41.7 ps to 38.5 ps. Release 1.2 reads 30.8 ps, so 7.7 ps of margin are left, and
+the tree keeps the port register balancing of 1.2.
+
+Dynamic power scales with the clock by 1300/1200, and the customer's SRAM estimate rises to
+4.875 mW per ``fakeram_256x128`` and 1.625 mW per ``fakeregfile_64x64``. From 144.3 mW in release
+1.2 this gives about 156 mW under the workload, with a little more leakage from the extra SLVT
+cells. The static drop scales the same way, from 7.7 mV to about 8.3 mV (1.2% of 0.7 V), so the
+power grid and bump sites of the first grade stay, and both grades share the sign-off supply points.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The die, macro row, channels, strips and port bands are those of the first grade, because none of
+the classes above is limited by wire. Pins are not placed again: the grade takes every signal pin's
+layer and box from a table of the release 1.2 layout (``grade/pins_1_2.tcl``, written by
+``flow/pin_table.py``), and ``flow/compare_pins.py`` holds the placed design and the abstract to
+that layout. Port 3's crossbar and station registers of slices 0 to 2 may again land south of the
+row, so that port 3 crosses it twice. Those hops keep over 170 ps at 769 ps, and removing the
+second crossing is tried as a separate layout run (run records).
+
+The grade carries its spares from the start. The spare plan above is placed in the place stage,
+after timing-driven placement and before the clock tree, with the same groups, centres and ties,
+and its spare list is ``build/kvg_1300/spares.tsv``. The spares are locked and kept from repair,
+and their flops stay off the scan chains until a fix wires them.
