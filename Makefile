@@ -393,12 +393,26 @@ function:
 # SIGNOFF_FLAGS passes --release or --record to the command.
 SIGNOFF_FLAGS :=
 
-# Release 1.0 first, then the ECO of release 1.1 on its database (eco/eco.mk).
-# Every layout of the chain is signed off in turn: release 1.0, its ECO
-# (release 1.1), the spare database and the metal-only fix (release 1.2). The
-# bus plan's table is that of the release-1.2 layout, so its routed check runs
-# on the layouts that share it.
-signoff: gds
+# The 1300 MHz grade (grade/grade.mk) needs nothing of the release 1.2 chain
+# but its RTL patches, so its layout and sign-off run beside the chain, with
+# its output in its own log. The chain signs off every layout in turn: release
+# 1.0, its ECO (release 1.1, eco/eco.mk), the spare database and the metal-only
+# fix (release 1.2). The bus plan's table is that of the release-1.2 layout, so
+# its routed check runs on the layouts that share it. Last, the grade's
+# abstract is compared with that of release 1.2.
+.PHONY: chain-signoff
+
+signoff:
+	@mkdir -p $(GRADE_DIR)/logs
+	$(MAKE) grade-signoff > $(GRADE_DIR)/logs/make_grade_signoff.log 2>&1 & grade_job=$$!; \
+	    chain=0; $(MAKE) chain-signoff || chain=$$?; \
+	    grade=0; wait $$grade_job || grade=$$?; \
+	    grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed)' $(GRADE_DIR)/logs/make_grade_signoff.log || true; \
+	    echo "release 1.2 chain: exit $$chain, 1300 MHz grade: exit $$grade"; \
+	    test $$chain -eq 0 && test $$grade -eq 0
+	$(MAKE) grade-pins
+
+chain-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
 	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report hold-compare path-report
 	cat $(BUILD_DIR)/reports/clock_*.rpt
@@ -410,7 +424,7 @@ signoff: gds
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 TEST_STEPS := function eco-function fix-function grade-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early \
-    grade-place grade-check-floorplan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early
+    grade-place grade-check-floorplan grade-check-bus-plan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early
 
 test: $(TEST_STEPS)
 

@@ -6,8 +6,11 @@ pin counts against the floorplan, budgets across boundaries and corners, the clo
 and the design's own hazards. The first review found R1 to R11. A second review of the fixed plan
 found the six cases S1 to S6. A review of the interface specification after release 1.0 found E1, and
 the testbench of its fix found E2, which release 1.2 fixes in metal only on spare cells. E3 lists what
-the spare plan leaves weak, and E4 a hazard noticed while E2 was fixed. Every fix below is part of the
-specification and the interface specification.
+the spare plan leaves weak, and E4 a hazard noticed while E2 was fixed. The plan of the 1300 MHz grade
+(specification, section 1300 MHz grade) was reviewed by moving each path class of the 1.2 layout by
+64 ps (G1 to G5), and then by a reviewer with no part in it, given the requirements, the grade's
+limits and the specification (G6 to G13). G14 and G15 were found while the grade was built. Every
+fix below is part of the specification and the interface specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
@@ -215,3 +218,115 @@ runs included, are recorded in runs/.
        holds unless the reset lands within a flop's capture window. A fix would keep the held set
        through ``rst_n``
      - not tested: the testbench does not place a reset edge inside a capture window
+   * - G1
+     - The grade's limits bound every ``set_max_delay`` at 750 ps. The constraints put 800 ps on both
+       crossing directions and on ``rst_n`` and ``presetn``, so a grade that lowers only the
+       crossings fails the constraint check in both modes
+     - minor
+     - One bound (``path_bound``, 750 ps in ``constraints/kvg_1300_grade.sdc``) serves the crossings
+       and the reset inputs
+     - sign-off's constraint checks on ``kvg-1300`` (early sign-off in CI, and the grade's sign-off:
+       ``max_delays_ns`` 0.75)
+   * - G2
+     - The worst consumer output of 1.2 is ``cons2_error`` (+114.3 ps in sign-off, +77.9 ps in the
+       layout tool's timer), not a 512-bit row (+155 ps). At 769 ps that is about +50 and +14 ps
+     - minor
+     - The one-bit outputs ``consN_valid``, ``_last`` and ``_error`` are a class of their own in the
+       plan and the worst path report, with their registers beside the pins
+     - the class "one-bit port outputs" of the grade's worst path report
+   * - G3
+     - The event and hit totals (+66.3 ps) and the credit inputs (+93.1 ps) come to about +2 and
+       +29 ps at 769 ps, and a tighter control cluster could push them below zero
+     - minor
+     - Both are watched from placement on, and the scheduler keeps the placer's own cluster
+     - the classes "event and hit totals" and "credit inputs" of the grade's worst path report
+   * - G4
+     - A lower ``LOOKAHEAD`` would gain time but changes the netlist, when misses are seen and the
+       value that software reads back, so the grade would not be the function of 1.2
+     - minor
+     - ``LOOKAHEAD`` stays at 6, and the grade's netlist is synthesized from the RTL of release 1.2
+     - sign-off's equivalence of the grade's netlist with that RTL (``equiv``), ``make grade-equiv`` in CI
+   * - G5
+     - The locked goals hold the die's area and aspect but no pin, so a grade with a moved pin would
+       sign off and then not fit the chip floorplan built from the abstract of 1.2
+     - minor
+     - The grade places its pins from a table of the release 1.2 layout, and ``flow/compare_pins.py``
+       compares the outline and every pin's direction, layer, shape and order
+     - ``make grade-pins-placed`` and ``make grade-pins-fails`` (one pin moved by 0.144 um) in CI,
+       ``make grade-pins`` on the two abstracts in ``make signoff``
+   * - G6
+     - The flow's extraction reads up to 3.9 ps more hold slack than sign-off on input port paths, and
+       the flow kept 2 ps. The grade's first sign-off missed hold at FF by 0.87 ps from ``scan_in[0]``
+       to ``fill.input_slice0.q[12]``, which the flow read at +2.2 ps
+     - high
+     - The grade repairs hold with 4 ps in hand (``grade/settings.tcl``)
+     - the grade's sign-off (hold at FF in both modes), ``make grade-hold-compare``
+   * - G7
+     - The plan claimed 170 ps or more for the AXI and index paths from the 1.2 data buses, but the
+       AXI control inputs and ``idx_valid`` feed the scheduler through logic and had no class. On the
+       grade's first layout ``m_axi_rlast`` to ``control.fetch.burst_head[3]`` read +82.7 ps,
+       ``idx_valid`` to ``control.index_queue.intake_data[60]`` +86.9 ps, and ``rst_n`` to the reset
+       synchronizers +93.8 ps where moving 1.2 by the new bound predicted +280.1 ps
+     - medium
+     - The plan lists the AXI control, index and reset inputs as classes read from placement on, and
+       the worst path report has all three
+     - the classes "AXI control inputs", "index stream inputs" and "reset inputs" of the grade's worst
+       path report
+   * - G8
+     - After a core reset the core waits 64 cycles before it reads the acknowledge. The worst case is
+       four ``pclk`` edges and three core cycles, 52.3 ns at 80 MHz, while 64 cycles at 769 ps are
+       49.2 ns, so the grade no longer covers the 80 MHz that the integration notes allow
+     - medium
+     - The function stays that of 1.2. The integration notes ask the grade for ``pclk`` of 86 MHz or
+       faster (85.3 MHz is the edge)
+     - not tested: the locked testbench runs ``pclk`` at 10 ns
+   * - G9
+     - Sixteen slots keep the full rate while the memory latency stays below about 950 cycles, which
+       is 790 ns at 1.2 GHz but 731 ns at 1.3 GHz. A channel with 760 ns holds a slot for 1,056 cycles
+       at 769 ps, one tile every 66 cycles
+     - medium
+     - The specification and the integration notes give the grade's limit as 731 ns
+     - not tested in ns: the testbench sets the memory latency in cycles, and the workload meets 64
+       cycles a tile at its latency
+   * - G10
+     - ``make signoff`` signed off only the four layouts of the release 1.2 chain, so a clean run
+       could pass while the grade fails
+     - medium
+     - ``make signoff`` runs the grade's sign-off and checks beside the chain, and the pin comparison
+       of the two abstracts after both
+     - the release run of release 2.0
+   * - G11
+     - The grade's checks named a bus plan table that did not exist, and the table of 1.2 is off by
+       the period (port 1 output, slice 2: +155.4 ps in 1.2, about +91 ps at 769 ps)
+     - medium
+     - ``doc/bus_plan_1300.rst``, written by ``make grade-bus-plan`` from the grade's signed-off run
+     - ``make grade-check-bus-plan`` in CI, ``make grade-bus-plan-routed`` in the grade's checks
+   * - G12
+     - The core reset part of ``first_fault`` sweeps delays up to 96 and pulses up to 100 core
+       cycles, sized for 833 ps. At 769 ps that is 73.8 and 76.9 ns, short of the handshake's
+       roughly 80 ns, so resets in its last 6 ns are not tried
+     - minor
+     - None in the testbench, which the lock holds. At the required 100 MHz the settle count still
+       covers four ``pclk`` edges and three core cycles with 6.9 ns to spare (G8)
+     - not tested: a sweep to 104 cycles would need a testbench outside the lock
+   * - G13
+     - The SLVT estimate (about 15% with an all-SLVT scheduler) left out the 4.5% of SLVT cells that
+       1.2 already has (19.4% with them), and repair can go past any such figure: the grade's first
+       runs reached 28.5%
+     - minor
+     - The plan quotes 19.4% as an estimate and rests on the checks
+     - the place stage's stop at 25%, the routed floorplan check's ``slvt_share``
+   * - G14
+     - The plan gave "input registers at their pins" as the fix for the credit inputs, but the credit
+       counters of ``kvg_delivery`` take the pins directly, and a register would change the credit
+       timing at the pins
+     - minor
+     - The plan says that the counters take the pins and that no tighter cluster is made
+     - the class "credit inputs" of the grade's worst path report
+   * - G15
+     - The grade's first constraint files sat in a folder of their own and sourced the common file
+       from the folder above, which synthesis may not read. It synthesized with no clock, and the
+       layout missed by 44 to 74 ps however it was repaired
+     - high
+     - The grade's constraint files stand beside the common file
+     - runs (first runs of the 1300 MHz grade): placed slack -44.1 ps without the clock, +37.6 ps with it

@@ -715,8 +715,8 @@ worst path report of release 1.0, whose timing releases 1.1 and 1.2 keep within 
    shift                                                       select cones
    slot recycle loop                   +59.5       -4.6        as above; the loop stays one cycle
    event and hit totals                +66.3       +2.2        watched from placement on
-   credit inputs                       +93.1       +29.0       input registers at their pins; no tighter
-                                                               control cluster
+   credit inputs                       +93.1       +29.0       no tighter control cluster; the credit
+                                                               counters take the pins directly
    one-bit port outputs                +114.3      +50.2       ``consN_valid``, ``_last`` and ``_error``
    (``cons2_error`` worst)             (+77.9 in   (+13.8)     registers at their pins, in the port bands
                                        the flow)
@@ -726,9 +726,20 @@ worst path report of release 1.0, whose timing releases 1.1 and 1.2 keep within 
    macro read to bank read register    +556.6      +492.5      macro clock lead as in 1.2
    AXI input register to fill station  +615.2      +551.1      as in 1.2
    crossings, ``pclk`` to ``clk``      +327.0      +277.0      bound 750 ps, so 50 ps less, whatever the period
-   reset inputs to synchronizers       +330.1      +280.1      bound 750 ps
+   reset inputs to synchronizers       +330.1      +280.1      bound 750 ps; the grade's own layout decides
+                                                               (no 1.2 class)
+   AXI control inputs                  none        none        watched from placement on
+   (``m_axi_rvalid``, ``_rlast``,
+   ``_rresp``, ``_arready``)
+   index stream inputs                 +256.0      +191.9      watched from placement on (the 1.2 figure is
+                                       (data)                  the bus plan's index data row)
    scan shift at 10 ns                 +327.0      +277.0      worst is the crossing above
    ==================================  ==========  ==========  ================================================
+
+A new layout is not the old one moved by 64 ps. The reset, AXI control and index inputs reach
+registers through logic and wires that the grade's own placement decides, so their classes are in
+the worst path report of the grade and are read from placement on, like the three close classes
+above.
 
 The two classes that fail are one loop. The window's words are compared with the 16 slot tags,
 resolved lane by lane, counted into the window shift and the step register, and the shift selects the
@@ -747,25 +758,29 @@ placer gives it, as in 1.2. The one-bit port outputs keep their registers in the
 their pins. The layout tool's timer reads output paths 20 to 40 ps tighter than sign-off (worst path
 report of release 1.0), so the repair works against a pessimistic figure there, which is safe.
 
-The SRAM, station, AXI and index paths keep 170 ps or more and are not worked. Their port budgets
+The SRAM, station and AXI data paths keep 170 ps or more and are not worked. Their port budgets
 inside the block shrink by the same 64 ps, to 324 ps from an output register to its pin and 294 ps
 from a credit pin to its register, before the derate.
 
 SLVT share
 ~~~~~~~~~~
 
-Release 1.2 has 4.5% SLVT cells. If every cell of the scheduler went SLVT (about 6,000 logic cells and
-1,300 flip-flops), the share would be about 15% of the 49,000 placed cells, well inside the 25%
-limit. The place stage stops if the share passes the limit, and the routed floorplan check reads it
-again.
+Release 1.2 has 4.5% SLVT cells (about 2,200). If those lay outside the scheduler and every cell of
+the scheduler went SLVT as well (about 6,000 logic cells and 1,300 flip-flops), the share would be
+19.4% of the 49,000 placed cells, inside the 25% limit. This is an estimate, not a bound, because
+repair also swaps cells outside the scheduler and adds buffers: a netlist that misses its clock by
+far can pass the limit (first runs of the grade, 28.5%). The place stage therefore stops if the share
+passes the limit, and the routed floorplan check reads it again.
 
 Hold, skew, power and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold does not depend on the period, but the extra SLVT cells make the shortest paths faster at the
-fast corner. Release 1.2 met hold at FF by +1.6 ps, on scan hops and scan inputs that stay LVT, so
-the grade keeps the flow's 2 ps hold margin and the hold compare against sign-off, and watches hold
-from placement on.
+fast corner. Release 1.2 met hold at FF by +1.6 ps, on scan hops and scan inputs that stay LVT. The
+flow's extraction reads up to 3.9 ps more hold slack than sign-off on paths from input ports (hold
+compare of release 1.0), which the first grade's 2 ps margin did not cover on a new layout: the
+grade's first sign-off missed by 0.87 ps at ``scan_in[0]``. The grade therefore repairs hold with
+4 ps in hand, and the hold compare against sign-off runs on every sign-off of the grade.
 
 Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival. The
 limit falls from 41.7 ps to 38.5 ps. Release 1.2 reads 30.8 ps, so 7.7 ps of margin are left, and
@@ -776,6 +791,17 @@ Dynamic power scales with the clock by 1300/1200, and the customer's SRAM estima
 1.2 this gives about 156 mW under the workload, with a little more leakage from the extra SLVT
 cells. The static drop scales the same way, from 7.7 mV to about 8.3 mV (1.2% of 0.7 V), so the
 power grid and bump sites of the first grade stay, and both grades share the sign-off supply points.
+
+Rules in nanoseconds
+~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the first grade are counted in core cycles but serve a time that does not shrink with
+the clock. After a core reset the core waits 64 cycles before it reads the APB side's acknowledge
+(section Control). The worst case is four ``pclk`` edges and three core cycles, so at 769 ps the wait
+(49.2 ns) covers a ``pclk`` of 85.3 MHz or faster, where the first grade covers 80 MHz. Sixteen
+slots keep the full rate while the memory's latency stays below about 950 cycles (section Size
+estimate), which is 731 ns at 1.3 GHz instead of 790 ns. The integration notes give both limits for
+the grade.
 
 Floorplan and spares
 ~~~~~~~~~~~~~~~~~~~~

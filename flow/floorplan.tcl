@@ -125,6 +125,34 @@ foreach bterm [$block getBTerms] {
 }
 puts "port bands: $banded registers"
 
+# Port 3 north of the row
+# Port 3's pins lie on the east edge below the middle, and its crossbar
+# registers sit over the slices in the north strip. A grade may hold its
+# crossbar and station registers in the north strip and the east column,
+# clear of the port bands, so that its data passes the row's east end and
+# never crosses the row.
+if {$port3_north} {
+  set north_strip_bottom [expr {$row_y + $ram_height + $macro_halo_y}]
+  set row_right [expr {$row_x + $row_width}]
+  set region [odb::dbRegion_create $block port3_north]
+  $region setRegionType INCLUSIVE
+  set band_left [expr {$core_right - $port_band}]
+  set band_bottom [expr {$core_top - $port_band}]
+  odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($north_strip_bottom * $dbu)}] \
+    [expr {round($band_left * $dbu)}] [expr {round($band_bottom * $dbu)}]
+  odb::dbBox_create $region [expr {round($row_right * $dbu)}] [expr {round(($core_margin + $port_band) * $dbu)}] \
+    [expr {round($band_left * $dbu)}] [expr {round($north_strip_bottom * $dbu)}]
+  set group [odb::dbGroup_create $region port3_north]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[kvg_is_register $inst] && [regexp {^(crossbar_slice[0-3]\.port3|port3\.station_slice[0-3])\.} [$inst getName]]} {
+      $group addInst $inst
+      incr held
+    }
+  }
+  puts "port 3 north of the row: $held registers"
+}
+
 # Pins by edge and layer
 set edge_counts {}
 foreach bterm [$block getBTerms] {

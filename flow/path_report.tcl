@@ -243,8 +243,24 @@ set classes {
     {cells {fill.station_slice*.q* fill.write_addr* fill.write_bank*}}
     {}
     {cells {bank*.slice*.macro}}}
+  {port_control "one-bit port outputs" {setup hold}
+    {cells {port*.out_*}}
+    {}
+    {ports {cons*_valid cons*_last cons*_error}}}
   {credit "credit inputs" {setup hold}
     {ports {cons*_credit}}
+    {}
+    {}}
+  {axi_control "AXI control inputs" {setup hold}
+    {ports {m_axi_arready m_axi_rvalid m_axi_rlast m_axi_rresp*}}
+    {}
+    {}}
+  {index_input "index stream inputs" {setup hold}
+    {ports {idx_valid idx_data*}}
+    {}
+    {}}
+  {reset_input "reset inputs" {setup}
+    {ports {rst_n presetn}}
     {}
     {}}
   {apb_to_core "crossings, pclk to clk" {setup}

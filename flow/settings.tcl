@@ -81,6 +81,7 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_corner_avoidance 2.0
 set port_band 10.8
+set port3_north 0
 
 # Power grid
 set rail_width 0.018

@@ -31,7 +31,7 @@ GRADE_PIN_REFERENCE := build/kvg_fix/handoff/kvg.lef
 
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(GRADE_DIR)))
 
-.PHONY: grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
+.PHONY: grade-check-bus-plan grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
     grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed
 
 # Patched copy of release 1.2
@@ -71,8 +71,10 @@ grade-equiv: $(GRADE_DIR)/design.json
 grade-early: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) early
 
+# Placed floorplan, with the spares that the place stage lists
 grade-check-floorplan: $(GRADE_DIR)/design.json
-	$(GRADE_SUBMAKE) check-floorplan
+	$(GRADE_SUBMAKE) place
+	python3 flow/check_floorplan.py --spares $(GRADE_DIR)/spares.tsv $(GRADE_DIR)/place.def
 
 grade-scan-shift: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) scan-shift
@@ -106,7 +108,9 @@ grade-signoff: $(GRADE_DIR)/design.json
 	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT)/kvg | tee $(GRADE_DIR)/logs/signoff.log
 	$(MAKE) grade-checks
 
-grade-checks: grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-pins grade-hold-compare grade-path-report grade-bus-plan-routed
+# The comparison with release 1.2's abstract (grade-pins) runs once the chain
+# has built it, after both sign-offs.
+grade-checks: grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed
 
 grade-reset-x: $(GRADE_DIR)/design.json
 	@mkdir -p $(GRADE_DIR)/simchk
@@ -130,6 +134,10 @@ grade-path-report: $(GRADE_DIR)/design.json
 
 grade-bus-plan-routed: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) check-bus-plan-routed
+
+# The placed design against the grade's table, in continuous integration
+grade-check-bus-plan: $(GRADE_DIR)/design.json
+	$(GRADE_SUBMAKE) check-bus-plan
 
 # The grade's bus plan table from its layout and sign-off run (rewrites $(GRADE_BUS_PLAN))
 grade-bus-plan: $(GRADE_DIR)/design.json
