@@ -90,7 +90,8 @@ grade-pins-placed: $(GRADE_DIR)/design.json
 	$(MAKE) place
 	python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE_PLACED) $(GRADE_DIR)/place.def
 
-grade-pins: $(GRADE_DIR)/handoff/kvg.lef $(GRADE_PIN_REFERENCE)
+grade-pins: $(GRADE_DIR)/handoff/kvg.lef
+	$(MAKE) fix-handoff
 	python3 flow/compare_pins.py $(GRADE_PIN_REFERENCE) $(GRADE_DIR)/handoff/kvg.lef
 
 # The comparison must reject the grade's placed design with one pin moved by a track.
@@ -152,7 +153,5 @@ grade-picture: $(GRADE_DIR)/design.json
 $(GRADE_DIR)/handoff/kvg.lef: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) handoff
 
-$(GRADE_PIN_REFERENCE):
-	$(MAKE) fix-handoff
 
 endif
