@@ -372,3 +372,53 @@ open. A top flow must keep them. ``make spare-layout`` writes the list of every 
 name, type, group, group centre and place in um, to ``build/kvg_spare/spares.tsv``. The fix of
 release 1.2 took 35 of them, listed in ``build/kvg_fix/spares_used.tsv``, and the other 540 are free
 for a later change in the metal layers.
+
+
+1300 MHz grade
+--------------
+
+Release 2.0 adds a 1300 MHz grade of the block for chips on 10.4 Gb/s channels. It has the function,
+registers and testbench figures of release 1.2 and drops into the same place on the chip: the die
+(334.80 x 167.40 um), every pin's place, layer, shape and order, the supply pins under the same bump
+pads and the port budgets in picoseconds are those of release 1.2, and ``make grade-pins`` compares
+the grade's abstract with that of release 1.2 pin by pin. A chip floorplan built from either
+abstract takes either grade. The hand-off views of the grade are built by ``make grade-handoff`` in
+``build/kvg_1300/handoff`` under the same names as those of release 1.2, and the grade's bus plan is
+a document of its own (Bus plan of the 1300 MHz grade).
+
+What differs between the grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - 1300 MHz grade
+   * - ``clk`` period at SS
+     - 833.3 ps
+     - 769.2 ps
+   * - Bound on crossings and on ``rst_n`` and ``presetn`` (``set_max_delay``)
+     - 800 ps
+     - 750 ps
+   * - Constraint files
+     - ``constraints/kvg_func.sdc``, ``kvg_shift.sdc``
+     - ``constraints/kvg_1300_func.sdc``, ``kvg_1300_shift.sdc``
+   * - Slowest ``pclk`` for the settle count after a core reset
+     - 80 MHz
+     - 86 MHz (85.3 MHz is the edge)
+   * - Memory read latency that keeps one tile every 64 cycles
+     - about 790 ns
+     - about 731 ns
+   * - Spare cells
+     - 575 spares placed after routing, list in ``build/kvg_spare/spares.tsv``
+     - the same 23 groups placed with the design, list in ``build/kvg_1300/spares.tsv``, all free
+   * - SRAM power estimate in sign-off
+     - 4.5 and 1.5 mW a macro
+     - 4.875 and 1.625 mW a macro
+
+The settle count and the memory latency are counted in core cycles, so their limits in time shrink
+with the period (specification, section 1300 MHz grade). The required ``pclk`` of 100 MHz keeps
+6.9 ns of margin on the settle count. The input hold bounds of the section Input hold are those
+measured on release 1.2 and were not measured again on the grade; the grade's sign-off meets hold
+with the same port model (a ``BUFx4_ASAP7_75t_L`` at each input).
