@@ -22,6 +22,29 @@ kvg,setup_slack_ns,0.056005
 kvg,synth_cells,41345
 kvg,timed_endpoints,56254
 kvg,wire_length_um,707564
+kvg-1300,bench_cycles,13699
+kvg-1300,bench_port0_latency_cycles,6
+kvg-1300,bench_port1_latency_cycles,6
+kvg-1300,bench_port2_latency_cycles,6
+kvg-1300,bench_port3_latency_cycles,6
+kvg-1300,bench_port_rate_beats_per_cycle,1
+kvg-1300,bench_slot_recycle_cycles,1
+kvg-1300,bench_tile_interval_cycles,64
+kvg-1300,cell_area_um2,7905.39
+kvg-1300,core_area_um2,53894.7
+kvg-1300,die_area_um2,56045.5
+kvg-1300,die_aspect,2
+kvg-1300,excepted_endpoints,584
+kvg-1300,exceptions,8
+kvg-1300,hold_slack_ns,0.001668
+kvg-1300,max_delays_ns,0.75
+kvg-1300,period_ns,0.7692
+kvg-1300,port_latency_spread_cycles,0
+kvg-1300,power_mw,158.171
+kvg-1300,setup_slack_ns,0.022477
+kvg-1300,synth_cells,42314
+kvg-1300,timed_endpoints,56282
+kvg-1300,wire_length_um,744267
 kvg-eco,bench_cycles,13643
 kvg-eco,bench_port0_latency_cycles,6
 kvg-eco,bench_port1_latency_cycles,6
