@@ -296,6 +296,7 @@ BUS_PLAN_DIR := $(BUILD_DIR)
 BUS_PLAN_SIGNOFF := $(SIGNOFF_OUT)/kvg
 BUS_PLAN_RUN := the routed layout in $(BUILD_DIR) and its sign-off run
 BUS_PLAN_DOC := doc/bus_plan.rst
+BUS_PLAN_BENCH = $(BUS_PLAN_SIGNOFF)/bench/run.test=workload.log
 
 .PHONY: bus-plan check-bus-plan bus-plan-routed check-bus-plan-routed check-bus-plan-fails
 
@@ -317,7 +318,7 @@ check-bus-plan: $(BUS_PLAN_DIR)/bus_plan_placed.json
 	python3 flow/check_bus_plan.py --plan $< $(BUS_PLAN_DOC)
 
 bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json
-	python3 flow/bus_plan_table.py $< $(BUS_PLAN_DOC) --bench '$(BUS_PLAN_SIGNOFF)/bench/run.test=workload.log' --run '$(BUS_PLAN_RUN)'
+	python3 flow/bus_plan_table.py $< $(BUS_PLAN_DOC) --bench '$(BUS_PLAN_BENCH)' --run '$(BUS_PLAN_RUN)'
 	python3 flow/check_bus_plan.py --routed --plan $< $(BUS_PLAN_DOC)
 
 check-bus-plan-routed: $(BUS_PLAN_DIR)/bus_plan.json

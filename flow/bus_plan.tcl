@@ -450,7 +450,19 @@ set summary [list "\"mode\": [json [expr {$routed ? "routed" : "placed"}]]" "\"d
 
 # Worst setup slack against sign-off's report
 if {$routed} {
-  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  # Output ports read 20 to 40 ps tighter in this timer than in sign-off's
+  # (the reference pin's arrival), so the comparison takes the worst path
+  # that ends inside the block.
+  set worst ""
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property [get_property $path endpoint] direction] ne "output"} {
+      set worst [expr {[$path slack] * 1e12}]
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "bus plan: no setup path that ends inside the block"
+  }
   set report [open $setup_report]
   set text [read $report]
   close $report

@@ -142,7 +142,8 @@ grade-check-bus-plan: $(GRADE_DIR)/design.json
 
 # The grade's bus plan table from its layout and sign-off run (rewrites $(GRADE_BUS_PLAN))
 grade-bus-plan: $(GRADE_DIR)/design.json
-	$(GRADE_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='the 1300 MHz grade in $(GRADE_DIR) and its sign-off run'
+	$(GRADE_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='the 1300 MHz grade in $(GRADE_DIR) and its sign-off run' \
+	    BUS_PLAN_BENCH='$(GRADE_SIGNOFF_OUT)/kvg/bench/run.test=workload,period_ns=$(GRADE_PERIOD_NS).log'
 
 grade-handoff: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) gds handoff handoff-check-fails handoff-compare
