@@ -273,3 +273,43 @@ run.
      - 0
      - 7,795
      - 47,257
+   * - Grade, synthesized without its clock (``grade_1300_first_runs.rst``)
+     - 6f941da
+     - global route (stopped at the -40 ps floor)
+     - -70.7
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 51,191
+   * - Run 11, grade's first sign-off (``grade_1300_signoff.rst``)
+     - 9bf1d51
+     - SIGNOFF FAIL (hold -0.87 ps at ``scan_in[0]``)
+     - +38.3
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 7,921
+     - 49,191
+   * - Grade, port 3 held north of the row (``grade_1300_port3_trial.rst``)
+     - a6d0574
+     - global route (congestion)
+     - +12.1 (tree)
+     - 0
+     - n/a
+     - failed
+     - n/a
+     - 8,183
+     - 52,536
+   * - Run 12, grade recorded (``grade_1300_signoff.rst``)
+     - a6d0574
+     - SIGNOFF PASS kvg-1300
+     - +22.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,905
+     - 49,191

@@ -7,7 +7,9 @@ every tile to the four query-tile matrix arrays that asked for it, under tile cr
 is implemented flat in ASAP7 at 1.2 GHz, with 18 SRAM macros and about 47,000 cells as placed. The
 chip carries 32 of them, one per HBM3E channel. The current release is 1.2: 23 groups of spare cells
 placed into the routed database of release 1.1, and the fix of a short core reset that lost an error
-report, made in the metal layers alone on those spares.
+report, made in the metal layers alone on those spares. A 1300 MHz grade of the same function, die and pins,
+for chips on 10.4 Gb/s channels, is signed off (run 12) and waits for its release run as release
+2.0.
 
 ![Placed layout by unit](runs/kvg_placed.png)
 
@@ -31,41 +33,49 @@ Clones of main carry no tags, so each release is named here by its commit.
 | 1.0 | 0838c48 (tag `v1.0`) | `build/kvg`, layout of cc6bc2a | run 6 (recorded), release run on 0838c48 ([runs/release.rst](runs/release.rst)) | first release |
 | 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | run 8 (recorded, layout of a7fcf31), release run on f4062a7 ([runs/release_1_1.rst](runs/release_1_1.rst)) | ERROR_INDEX names the first fault of a group; Liberty views with the block's OCV, and scan-shift views; `rst_n` must stay low for 5 `pclk` cycles |
 | 1.2 | 545eee2 | `build/kvg_spare`, spare cells on the routed database of 1.1; `build/kvg_fix`, the fix in metal only on it | run 9 (spare database) and run 10 (fix), both recorded; release run on 545eee2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | 23 groups of spare cells (575 spares); `rst_n` of any width loses no error report (design review E2); input hold bounds for the top; faster testbench |
+| 2.0 (not released) | none yet | `build/kvg_1300`, the RTL of release 1.2 implemented again at 769.2 ps in the same die and pins, spares placed with the design | run 12 (recorded, layout of a6d0574, [runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)); no release run yet | the 1300 MHz grade (`kvg-1300`) |
 
 `make gds` still builds the database of release 1.0 from its own RTL, testbench, constraints and
 layout scripts, which the later releases leave as they are, `make eco-gds` builds release 1.1 on it
 (eco/eco.mk), `make spare-gds` puts the spare cells into that database (eco/spare.mk), and
 `make fix-gds` makes the fix of release 1.2 on the spare database in the metal layers alone
-(eco/metal_fix.mk). The steps are recorded in [runs/eco_first_fault.rst](runs/eco_first_fault.rst),
+(eco/metal_fix.mk). `make grade-gds` builds the 1300 MHz grade from synthesis on (grade/grade.mk),
+with the layout scripts of release 1.0, the grade's constraints (`constraints/kvg_1300_*.sdc`, the
+period in `kvg_1300_grade.sdc` alone) and its settings (`grade/settings.tcl`). The steps are recorded in [runs/eco_first_fault.rst](runs/eco_first_fault.rst),
 [runs/spare_cells.rst](runs/spare_cells.rst) and [runs/short_reset_fix.rst](runs/short_reset_fix.rst).
 
 ## Targets and results
 
-The figures are those of release 1.2 from sign-off run 10 ([runs/signoff.csv](runs/signoff.csv),
-rows `kvg-fix`) on the layout of the metal-only fix, made by the scripts of commit be893f6 on the spare
-database of commit efcef96 (run 9); later commits leave both unchanged.
+Release 1.2's figures are those of sign-off run 10 ([runs/signoff.csv](runs/signoff.csv), rows
+`kvg-fix`) on the layout of the metal-only fix, made by the scripts of commit be893f6 on the spare
+database of commit efcef96 (run 9); later commits leave both unchanged. The 1300 MHz grade's figures
+are those of sign-off run 12 (rows `kvg-1300`) on the grade's layout of commit a6d0574, which later
+commits rebuild unchanged. Each grade is held to its own limits; where they differ, the grade's
+value follows the slash.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.2 | 1300 MHz grade |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833 ps, slack >= 0 | +55.9 ps (function), +327.0 ps (shift) | run 10 |
-| Hold at FF, 8 ps | slack >= 0 | +1.6 ps (function and shift) | run 10 |
-| Outline | die 2:1, fixed at RTL freeze, 56,040 to 56,051 um2 | 334.80 x 167.40 um (2.000), 56,045.5 um2 | run 10 |
-| Utilization at placement | 56% | 56.3% (placement of release 1.0, which later releases keep) | floorplan check, cc6bc2a |
-| Size | about 50,000 cells as placed | 47,683 placed in release 1.0; 47,257 routed (fill and taps aside), 621 of them spare cells | floorplan check, run 10 |
-| SLVT share | at most 25% of cells | 4.5% routed | routed floorplan check, run 10 |
-| Static IR drop per rail | at most 2.5% | 7.7 mV, 1.1% (bump-site sources) | run 10 |
-| Tile fetch interval | at most 64 cycles | 64 | run 10 bench |
-| Granted read to port output register | at most 6 cycles, equal at all ports | 6, 6, 6, 6 | run 10 bench (workload run) |
-| Port rate | 1 beat a cycle | 1.0 | run 10 bench |
-| Slot recycle | 1 cycle | 1 | run 10 bench |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | run 10 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the 18 mutants of the fix's logic and the 17 of release 1.1's all caught | run 10, `make fix-mutants`, `make eco-mutants` |
-| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations | run 10 |
-| Spare cells (set in the specification) | 1 to 2% of the logic cells; a group within 40 um of every control, event, crossing and APB register | 575 spares in 23 groups, 2.0% of 28,942; within 37.5 um (47.9 um of every register) | routed floorplan check, run 9 |
-| Spare stage bounds (set before its first run) | at most 1,300 cells added, 0 moved, 200 nets rerouted | 621 added, 0 removed or moved, 130 nets rerouted | run 9 |
-| Fix bounds (set before its first run) | no cell added, removed, resized or moved; at most 150 nets rerouted and 40 spares | none; 50 nets rerouted; 35 spares used, 540 left | run 10, `make fix-layout` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833 / 769.2 ps, slack >= 0 | +55.9 ps (function), +327.0 ps (shift), run 10 | +22.5 ps (function), +243.3 ps (shift), run 12 |
+| Hold at FF, 8 ps | slack >= 0 | +1.6 ps, run 10 | +1.7 ps, run 12 |
+| Bound on crossings and reset inputs | 800 / 750 ps | met (+327.0 ps), run 10 | met (+243.3 ps), run 12 |
+| Outline | die 2:1, fixed at RTL freeze, 56,040 to 56,051 um2 | 334.80 x 167.40 um (2.000), 56,045.5 um2, run 10 | the same, and every pin as in 1.2 (2,811 of 2,811 checks of the two abstracts), run 12 and `make grade-pins` |
+| Utilization at placement | 56% | 56.3% (placement of release 1.0), floorplan check | 56.6%, floorplan check of a6d0574 |
+| Size | about 50,000 cells as placed | 47,683 placed in release 1.0; 47,257 routed (fill and taps aside), 621 of them spare cells, run 10 | 49,866 placed; 49,191 routed (fill and taps aside), 621 of them spare cells, run 12 |
+| SLVT share | at most 25% of cells | 4.5% routed, run 10 | 8.1% routed, run 12 |
+| Static IR drop per rail | at most 2.5% | 7.7 mV, 1.1% (bump-site sources), run 10 | 8.75 mV, 1.25%, run 12 |
+| Tile fetch interval | at most 64 cycles | 64, run 10 bench | 64, run 12 bench at 769.2 ps |
+| Granted read to port output register | at most 6 cycles, equal at all ports | 6, 6, 6, 6, run 10 bench | 6, 6, 6, 6, run 12 bench |
+| Port rate | 1 beat a cycle | 1.0, run 10 bench | 1.0, run 12 bench |
+| Slot recycle | 1 cycle | 1, run 10 bench | 1, run 12 bench |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches, run 10 | 100% lines (884), 100% branches (305), run 12 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the 18 mutants of the fix's logic and the 17 of release 1.1's all caught, run 10 | 30 of 30, 19 of 20, run 12 |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, run 10 | 0 overflow, 0 violations, run 12 |
+| Power on the workload (estimate) | none | 144.3 mW, run 10 | 158.2 mW, run 12 |
+| Spare cells (set in the specification) | 1 to 2% of the logic cells; a group within 40 um of every control, event, crossing and APB register | 575 spares in 23 groups, 2.0% of 28,942; within 37.5 um (47.9 um of every register), routed floorplan check, run 9 | the same 23 groups placed with the design; within 35.4 um (48.0 um of every register), routed floorplan check of a6d0574 |
+| Spare stage bounds (set before its first run) | at most 1,300 cells added, 0 moved, 200 nets rerouted | 621 added, 0 removed or moved, 130 nets rerouted, run 9 | not applicable |
+| Fix bounds (set before its first run) | no cell added, removed, resized or moved; at most 150 nets rerouted and 40 spares | none; 50 nets rerouted; 35 spares used, 540 left, run 10 | not applicable |
 
-Every timing figure on a macro path, the power (144.3 mW on the workload) and the drop rest on the
+Every timing figure on a macro path, the power (144.3 and 158.2 mW on the workload) and the drop rest on the
 kit's typical-only SRAM views (with a 10% derate on their timing) and on the specification's
 estimate of SRAM power, so they are estimates.
 
@@ -125,13 +135,38 @@ The RTL of release 1.0 is frozen as it stands since commit 8418f3f, and the late
 only through eco/rtl.patch and eco/rtl_1_2.patch. The outline is that of RTL freeze: die 334.80 x
 167.40 um (56,045 um2), core 330.48 x 163.08 um (53,895 um2).
 
+**1300 MHz grade.** The grade is signed off but not released. Run 12 gave SIGNOFF PASS kvg-1300
+(28 passed, record among those not applicable, since it made the record) on the layout of a6d0574,
+and our own checks pass on it: the scan shift through all 16 chains, the four-state reset check on
+the RTL of release 1.2 and on the routed netlist, the routed floorplan check with the spare list,
+the pins of its abstract against release 1.2's, its bus plan held to the routed layout, the worst
+path report and the hold compare ([runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)). Its
+hand-off views are built and read back, and each Liberty view agrees with the block within 2 ps
+(`make grade-handoff`). The plan and its review are in the specification (section 1300 MHz grade) and
+the design review (G1 to G15). Open for the grade:
+
+- Release 2.0 needs a clean-clone `make signoff SIGNOFF_FLAGS=--release`, which signs off the five
+  layouts (the release 1.2 chain beside the grade); it has not been run. Run 12 was made in the
+  working folder, with `--record`.
+- The hold compare reads the flow up to 5.8 ps above sign-off at one FF end
+  (`bank0.read_slice0.q[6]/SI`, +3.6 ps at sign-off), more than the grade's 4 ps margin.
+- The locked testbench's core reset sweep is sized in core cycles for 833 ps and stops 6 ns short of
+  the handshake at 769 ps (design review G12), and the grade's limits in time on `pclk` (86 MHz or
+  faster) and on memory latency (731 ns) are not tested (G8, G9).
+- Holding port 3's crossbar and station registers north of the row overflowed global route, so
+  port 3 still crosses the row twice ([runs/grade_1300_port3_trial.rst](runs/grade_1300_port3_trial.rst)).
+- The window's `kept + 1` mutant survives on the grade too.
+
 ## Building and testing
 
 `make test` is the test command; CI runs its steps one by one (`.ci/run`). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the bench checks of releases 1.1 and 1.2
 (their patched testbenches on their patched RTL), our own reset and floorplan checks with their
 failing cases, the flow through placement, the bus plan check on the placed design and its failing
-case, our own scan shift check, equivalence, and the early sign-off on the placed design.
+case, our own scan shift check, equivalence, and the early sign-off on the placed design. For the 1300 MHz grade it runs the bench at the grade's
+period, the flow through placement with the spares, the placed floorplan and bus plan checks, the
+pin comparison with release 1.2 and its failing case (one pin moved), the scan shift check,
+equivalence of the synthesized and placed netlists, and the early sign-off.
 
 `make gds` builds every layout stage of release 1.0 into `build/kvg` (synthesis, floorplan, power
 grid, placement, tree, routing, timing ECO on extracted wires, GDS), each rerun only when the content
@@ -140,14 +175,19 @@ testbench, synthesizes the copy and makes the functional ECO on that database in
 `make spare-gds` places the spare cells into it (`build/kvg_spare`, with the spare list
 `spares.tsv`), and `make fix-gds` applies the patches of release 1.2, maps the changed logic onto the
 spare types and makes the fix in the metal layers alone (`build/kvg_fix`). `make signoff` runs the
-whole sign-off of the four layouts in turn and our own checks and reports on each (`SIGNOFF_FLAGS`
-passes `--release` or `--record`). `make fix-handoff` writes and reads back the hand-off views of
+whole sign-off of the four layouts of the chain in turn and our own checks and reports on each, and
+beside them builds and signs off the 1300 MHz grade with its checks (`make grade-signoff`, output in
+`build/kvg_1300/logs/make_grade_signoff.log`), then compares the two abstracts (`SIGNOFF_FLAGS`
+passes `--release` or `--record`). Each sign-off took about an hour on this machine. `make fix-handoff` writes and reads back the hand-off views of
 release 1.2 (GDS, netlist, LEF with supply pins, SPEF at SS, TT and FF, Liberty views with the
 block's OCV for the function mode at SS, TT and FF and for scan shift at SS and FF, SDC for each
 mode) and compares each Liberty view with the block (`make eco-handoff` and `make handoff` do the
 same for releases 1.1 and 1.0). `make picture fix-picture fix-picture-routed` draw the
 pictures (`make picture-routed` with `BUILD_DIR` set to a later layout's folder would rebuild release
-1.0 into it), and `make model` runs the Murphi models (outside CI).
+1.0 into it), and `make model` runs the Murphi models (outside CI). For the grade,
+`make grade-handoff`, `make grade-bus-plan` and `make grade-picture` write its hand-off views, the
+generated parts of its bus plan and its pictures
+([runs/kvg_1300_placed.png](runs/kvg_1300_placed.png), [runs/kvg_1300_routed.png](runs/kvg_1300_routed.png)).
 
 The project needs the `signoff` command, which is its sign-off, and the design tools that
 [tools/README.rst](tools/README.rst) lists with their versions and the step each one runs. The open
@@ -164,9 +204,10 @@ metal-only fix onto the spare types), Verilator, Python 3 and rumur (for `make m
 | `tests/` | our own scan shift and reset checks; `tests/cases/` holds the inputs of the failing cases |
 | `model/` | Murphi models of the slot protocol and the scheduler |
 | `doc/` | specification, interface specification, integration notes, design review, bus plan |
-| `constraints/` | SDC by mode (function, shift, layout) |
+| `constraints/` | SDC by mode (function, shift, layout), for each grade |
 | `flow/` | layout scripts by stage, the timing and functional ECOs, the spare stage and the metal-only fix, hand-off views, reports and checks |
 | `eco/` | the RTL and testbench patches of releases 1.1 and 1.2 and the make rules of their stages |
+| `grade/` | the 1300 MHz grade: its make rules, layout settings, design file writer and the pin table of release 1.2 |
 | `tools/` | the commands of the design tools and their hooks |
 | `signoff/` | sign-off configuration, the specification's limits, the pending list when there is one |
 | `runs/` | the table of runs and a record of each run that decided something |
