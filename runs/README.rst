@@ -292,9 +292,9 @@ run.
      - 0
      - 0
      - 7,921
-     - 49,191
+     - 48,880
    * - Grade, port 3 held north of the row (``grade_1300_port3_trial.rst``)
-     - a6d0574
+     - 9bf1d51 and the region of a6d0574
      - global route (congestion)
      - +12.1 (tree)
      - 0

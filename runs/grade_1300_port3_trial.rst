@@ -10,7 +10,7 @@ over 170 ps at 769 ps, so the double crossing costs wire, not timing.
 
 The trial held all 1,024 crossbar and station registers of port 3 in an inclusive region made of the
 north strip and the east column between the row's east end and the port bands
-(``port3_north`` in ``flow/floorplan.tcl``, set only for this run), so that port 3's data passes the
+(``port3_north`` in ``flow/floorplan.tcl``, committed in a6d0574 and set only for this run), so that port 3's data passes the
 row's east end and never crosses it. Everything else was the grade's layout of commit 9bf1d51.
 
 ==========================  ==================  ==================
