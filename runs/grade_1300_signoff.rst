@@ -79,22 +79,30 @@ every class meets hold with 6 ps or more but the whole design's scan hop (+1.7 p
 Power and drop
 --------------
 
-Sign-off's power is 158.17 mW against 144.3 mW for release 1.2 (+9.6%). 81.25 mW of it is the
-customer's SRAM estimate (16 x 4.875 + 2 x 1.625 mW), which scales with the clock by 13/12 from
-75 mW. The rest is the instances' own power at TT from the workload's activity
-(``flow/power_split.py`` on sign-off's instance table):
+Sign-off's power is 158.17 mW against 145.65 mW for release 1.2 on this machine's sign-off command
+(version 1.6d; the records of release 1.2 hold 144.3 mW from an earlier version), +8.6%. Of it,
+81.25 mW is the customer's SRAM estimate (16 x 4.875 + 2 x 1.625 mW), which scales with the clock by
+13/12 from 75 mW. The rest is the instances' own power at TT from the workload's activity, split by
+``flow/power_split.py`` on sign-off's instance tables (release 1.2 from a power-only sign-off run of
+the fix's layout, ``--only power``, made for this comparison):
 
-=================================  ========
-Part (run 12)                      mW
-=================================  ========
-SRAM macros, Liberty                29.16
-flip-flops                          23.99
-logic and buffers                   14.26
-clock tree and gates                9.40
-leakage, LVT and SLVT               0.12
-SRAM estimate of the limits         81.25
-total                               158.17
-=================================  ========
+=================================  ===========  ===========  ========
+Part                               1.2 (mW)     grade (mW)   ratio
+=================================  ===========  ===========  ========
+SRAM macros, Liberty               27.20        29.16        1.072
+flip-flops                         22.08        23.99        1.087
+logic and buffers                  12.66        14.26        1.126
+clock tree and gates               8.62         9.40         1.090
+leakage, LVT and SLVT              0.09         0.12
+SRAM estimate of the limits        75.00        81.25        1.083
+total                              145.65       158.17       1.086
+=================================  ===========  ===========  ========
+
+Most parts follow the clock (1.083). The SRAM macros' own power rises a little less, since the
+workload's cycle count barely changes (13,699 against 13,643) while fewer accesses fall into the
+activity window. Logic and buffers rise 12.6%, the only part above the clock: the grade's netlist was
+synthesized for speed and repaired with more and larger cells (cell area 7,905 against 7,795 um2).
+Leakage is read at TT, where the extra SLVT cells add 0.03 mW.
 
 The drop rises from 7.7 mV to 8.75 mV (1.25%), close to the plan's 8.3 mV, on the grid and bump
 sites of release 1.2.
