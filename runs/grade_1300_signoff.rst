@@ -98,9 +98,8 @@ SRAM estimate of the limits        75.00        81.25        1.083
 total                              145.65       158.17       1.086
 =================================  ===========  ===========  ========
 
-Most parts follow the clock (1.083). The SRAM macros' own power rises a little less, since the
-workload's cycle count barely changes (13,699 against 13,643) while fewer accesses fall into the
-activity window. Logic and buffers rise 12.6%, the only part above the clock: the grade's netlist was
+Most parts follow the clock (1.083). The SRAM macros' own power rises a little less; that was not
+traced. Logic and buffers rise 12.6%, the only part above the clock: the grade's netlist was
 synthesized for speed and repaired with more and larger cells (cell area 7,905 against 7,795 um2).
 Leakage is read at TT, where the extra SLVT cells add 0.03 mW.
 
