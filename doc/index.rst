@@ -5,7 +5,8 @@ Isthmus-KVG is the block-sparse key/value tile gather unit of a long-context inf
 It reads the tile indices that the attention mask keeps, fetches each 4 KB tile once from its HBM3E
 channel over AXI4, holds up to 16 tiles in SRAM and multicasts them to four query-tile matrix arrays
 under credit control. The chip carries 32 instances. One instance is implemented flat in ASAP7 at
-1.2 GHz, with about 50,000 cells and 18 SRAM macros.
+1.2 GHz, with about 50,000 cells and 18 SRAM macros, and again as a 1300 MHz grade in the same die
+and pins.
 
 - `Specification <spec.rst>`_: function, memories, floorplan, clocking, power, timing and size.
 - `Interface specification <interface.rst>`_: ports, registers, cycle offsets and resets, as the
@@ -14,3 +15,5 @@ under credit control. The chip carries 32 instances. One instance is implemented
 - `Design review <design_review.rst>`_: the faults found in the architecture and what covers them.
 - `Bus plan <bus_plan.rst>`_: every bus of 64 bits or wider, with its stations, layers and slack,
   and the port latency.
+- `Bus plan of the 1300 MHz grade <bus_plan_1300.rst>`_: the same buses with the grade's layers and
+  slack.
