@@ -306,9 +306,12 @@ runs included, are recorded in runs/.
        cycles, sized for 833 ps. At 769 ps that is 73.8 and 76.9 ns, short of the handshake's
        roughly 80 ns, so resets in its last 6 ns are not tried
      - minor
-     - None in the testbench, which the lock holds. At the required 100 MHz the settle count still
-       covers four ``pclk`` edges and three core cycles with 6.9 ns to spare (G8)
-     - not tested: a sweep to 104 cycles would need a testbench outside the lock
+     - The locked testbench stays as it is. A copy of it with the sweep widened to 108 cycles and
+       pulses up to 110 (``tests/cases/reset_sweep_1300.patch``) runs on the grade's RTL. At the
+       required 100 MHz the settle count covers four ``pclk`` edges and three core cycles with 6.9 ns
+       to spare (G8)
+     - ``make grade-reset-sweep`` in the grade's checks (279 trials, every bench run passes; not run
+       on the RTL of release 1.1)
    * - G13
      - The SLVT estimate (about 15% with an all-SLVT scheduler) left out the 4.5% of SLVT cells that
        1.2 already has (19.4% with them), and repair can go past any such figure: the grade's first

@@ -31,7 +31,7 @@ GRADE_PIN_REFERENCE := build/kvg_fix/handoff/kvg.lef
 
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(GRADE_DIR)))
 
-.PHONY: grade-check-bus-plan grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
+.PHONY: grade-reset-sweep grade-check-bus-plan grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
     grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed
 
 # Patched copy of release 1.2
@@ -111,7 +111,7 @@ grade-signoff: $(GRADE_DIR)/design.json
 
 # The comparison with release 1.2's abstract (grade-pins) runs once the chain
 # has built it, after both sign-offs.
-grade-checks: grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed
+grade-checks: grade-reset-sweep grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed
 
 grade-reset-x: $(GRADE_DIR)/design.json
 	@mkdir -p $(GRADE_DIR)/simchk
@@ -144,6 +144,21 @@ grade-check-bus-plan: $(GRADE_DIR)/design.json
 grade-bus-plan: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='the 1300 MHz grade in $(GRADE_DIR) and its sign-off run' \
 	    BUS_PLAN_BENCH='$(GRADE_SIGNOFF_OUT)/kvg/bench/run.test=workload,period_ns=$(GRADE_PERIOD_NS).log'
+
+# The core reset sweep of first_fault, counted in core cycles for 833 ps,
+# stops short of the report handshake at the grade's period (design review
+# G12). A copy of the locked testbench with the sweep widened to 108 cycles and
+# pulses to 110 runs every bench run on the grade's RTL.
+GRADE_SWEEP_DIR := $(GRADE_DIR)/reset_sweep
+
+grade-reset-sweep: $(GRADE_DIR)/design.json
+	rm -rf $(GRADE_SWEEP_DIR)
+	mkdir -p $(GRADE_SWEEP_DIR)
+	cp -r $(GRADE_SRC) $(GRADE_SWEEP_DIR)/src
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SWEEP_DIR)/src < tests/cases/reset_sweep_1300.patch
+	python3 grade/design_json.py $(DESIGN_JSON) $(GRADE_SWEEP_DIR)/design.json $(GRADE_SWEEP_DIR)/src $(GRADE_PERIOD_NS) $(GRADE_SDC)_flow.sdc $(GRADE_BENCH_RUNS)
+	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_SWEEP_DIR) --only bench --out $(GRADE_SWEEP_DIR)/signoff -j 8 | tee $(GRADE_SWEEP_DIR)/signoff.log
+	grep -h 'report_core_reset:' $(GRADE_SWEEP_DIR)/signoff/bench/run.test=first_fault*.log
 
 grade-handoff: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) gds handoff handoff-check-fails handoff-compare

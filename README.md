@@ -151,7 +151,8 @@ the design review (G1 to G15). Open for the grade:
 - The hold compare reads the flow up to 5.8 ps above sign-off at one FF end
   (`bank0.read_slice0.q[6]/SI`, +3.6 ps at sign-off), more than the grade's 4 ps margin.
 - The locked testbench's core reset sweep is sized in core cycles for 833 ps and stops 6 ns short of
-  the handshake at 769 ps (design review G12), and the grade's limits in time on `pclk` (86 MHz or
+  the handshake at 769 ps (design review G12). A widened copy of it passes on the grade's RTL
+  (`make grade-reset-sweep`, 279 trials), but the grade's limits in time on `pclk` (86 MHz or
   faster) and on memory latency (731 ns) are not tested (G8, G9).
 - Holding port 3's crossbar and station registers north of the row overflowed global route, so
   port 3 still crosses the row twice ([runs/grade_1300_port3_trial.rst](runs/grade_1300_port3_trial.rst)).
