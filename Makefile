@@ -396,12 +396,23 @@ SIGNOFF_FLAGS :=
 
 # The 1300 MHz grade (grade/grade.mk) needs nothing of the release 1.2 chain
 # but its RTL patches, so its layout and sign-off run beside the chain, with
-# its output in its own log. The chain signs off every layout in turn: release
+# its output in its own log. The chain builds its four layouts first: release
 # 1.0, its ECO (release 1.1, eco/eco.mk), the spare database and the metal-only
-# fix (release 1.2). The bus plan's table is that of the release-1.2 layout, so
-# its routed check runs on the layouts that share it. Last, the grade's
-# abstract is compared with that of release 1.2.
-.PHONY: chain-signoff
+# fix (release 1.2). Their sign-offs then run two at a time, each with its
+# output in its own log, and our own checks of the four follow one by one. The
+# bus plan's table is that of the release-1.2 layout, so its routed check runs
+# on the layouts that share it. Last, the grade's abstract is compared with
+# that of release 1.2.
+.PHONY: chain-signoff kvg-signoff-run kvg-checks
+
+# $(call side_by_side,FIRST,SECOND) runs two make targets at once and fails if either fails.
+define side_by_side
+$(MAKE) $(1) > $(LOG_DIR)/make_$(1).log 2>&1 & first=$$!; \
+    status=0; $(MAKE) $(2) > $(LOG_DIR)/make_$(2).log 2>&1 || status=$$?; \
+    wait $$first || status=$$?; \
+    grep -h -E '^(PASS|FAIL|SIGNOFF)' $(LOG_DIR)/make_$(1).log $(LOG_DIR)/make_$(2).log || true; \
+    test $$status -eq 0
+endef
 
 signoff:
 	@mkdir -p $(GRADE_DIR)/logs
@@ -413,13 +424,22 @@ signoff:
 	    test $$chain -eq 0 && test $$grade -eq 0
 	$(MAKE) grade-pins
 
-chain-signoff: gds
+chain-signoff:
+	$(MAKE) gds eco-gds eco-synth spare-gds fix-gds fix-synth
+	@mkdir -p $(LOG_DIR)
+	$(call side_by_side,kvg-signoff-run,eco-signoff-run)
+	$(call side_by_side,spare-signoff-run,fix-signoff-run)
+	$(MAKE) kvg-checks
+	$(MAKE) eco-checks
+	$(MAKE) spare-checks
+	$(MAKE) fix-checks
+
+kvg-signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
+
+kvg-checks:
 	$(MAKE) scan-shift reset-x reset-x-synth check-floorplan check-routed hold-report hold-compare path-report
 	cat $(BUILD_DIR)/reports/clock_*.rpt
-	$(MAKE) eco-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) fix-signoff
 
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

@@ -30,7 +30,7 @@ endef
 # as it does for the checks that it shares with release 1.0.
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
-.PHONY: eco-bus-plan eco-mutants eco-mutants-fails eco-handoff eco-picture eco-src eco-synth eco-layout eco-gds eco-function eco-signoff eco-checks eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-bus-plan-routed
+.PHONY: eco-bus-plan eco-mutants eco-mutants-fails eco-handoff eco-picture eco-src eco-synth eco-layout eco-gds eco-function eco-signoff eco-signoff-run eco-checks eco-scan-shift eco-reset-x eco-reset-x-synth eco-check-routed eco-hold-compare eco-bus-plan-routed
 
 # Patched copies
 eco-src: $(ECO_DIR)/design.json
@@ -94,8 +94,12 @@ eco-function: $(ECO_DIR)/design.json
 
 # Sign-off of the ECO layout, then our own checks on it
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) -D build_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/kvg | tee $(ECO_DIR)/logs/signoff.log
+	$(MAKE) eco-signoff-run
 	$(MAKE) eco-checks
+
+# The command alone, on a layout that is built already
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) -D build_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/kvg | tee $(ECO_DIR)/logs/signoff.log
 
 # The bus plan's table is that of release 1.2, so the routed bus check of
 # release 1.1 (eco-bus-plan-routed) is left out here, as that of release 1.0

@@ -21,7 +21,7 @@ FIX_PATCH_RTL = $(FIX_SRC)/rtl/kvg_event_sync.sv $(FIX_SRC)/rtl/kvg_sync2.sv
 
 ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR) $(SPARE_DIR) $(FIX_DIR))),)
 
-.PHONY: fix-src fix-synth fix-layout fix-gds fix-function fix-signoff fix-checks fix-scan-shift fix-reset-x fix-reset-x-netlist fix-check-routed fix-hold-compare fix-bus-plan-routed fix-mutants fix-mutants-fails fix-bus-plan fix-handoff fix-picture fix-picture-routed
+.PHONY: fix-src fix-synth fix-layout fix-gds fix-function fix-signoff fix-signoff-run fix-checks fix-scan-shift fix-reset-x fix-reset-x-netlist fix-check-routed fix-hold-compare fix-bus-plan-routed fix-mutants fix-mutants-fails fix-bus-plan fix-handoff fix-picture fix-picture-routed
 
 # Patched copies
 fix-src: $(FIX_DIR)/design.json
@@ -92,8 +92,12 @@ fix-function: $(FIX_DIR)/design.json
 
 # Sign-off of the fix, then our own checks on it
 fix-signoff: $(FIX_DIR)/final.gds $(FIX_DIR)/design.json $(FIX_DIR)/synth.v
-	signoff run $(FIX_CONFIG) -D build_dir=$(FIX_DIR) -D base_dir=$(SPARE_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(FIX_SIGNOFF_OUT)/kvg | tee $(FIX_DIR)/logs/signoff.log
+	$(MAKE) fix-signoff-run
 	$(MAKE) fix-checks
+
+# The command alone, on a layout that is built already
+fix-signoff-run:
+	signoff run $(FIX_CONFIG) -D build_dir=$(FIX_DIR) -D base_dir=$(SPARE_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(FIX_SIGNOFF_OUT)/kvg | tee $(FIX_DIR)/logs/signoff.log
 
 fix-checks: fix-scan-shift fix-reset-x fix-reset-x-netlist fix-check-routed fix-hold-compare fix-bus-plan-routed fix-mutants fix-mutants-fails
 

@@ -9,7 +9,7 @@ SPARE_SUBMAKE = $(MAKE) BUILD_DIR=$(SPARE_DIR) $(foreach file,final.odb final.de
 
 ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR) $(SPARE_DIR))),)
 
-.PHONY: spare-layout spare-gds spare-signoff spare-checks spare-scan-shift spare-reset-x-netlist spare-check-routed spare-check-fails spare-hold-compare spare-bus-plan-routed
+.PHONY: spare-layout spare-gds spare-signoff spare-signoff-run spare-checks spare-scan-shift spare-reset-x-netlist spare-check-routed spare-check-fails spare-hold-compare spare-bus-plan-routed
 
 spare-layout: $(SPARE_DIR)/final.odb
 
@@ -42,8 +42,12 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/gds.inputs
 
 # Sign-off of the spare database, then our own checks on it
 spare-signoff: $(SPARE_DIR)/final.gds $(ECO_DIR)/design.json $(ECO_DIR)/synth.v
-	signoff run $(SPARE_CONFIG) -D build_dir=$(SPARE_DIR) -D base_dir=$(ECO_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT)/kvg | tee $(SPARE_DIR)/logs/signoff.log
+	$(MAKE) spare-signoff-run
 	$(MAKE) spare-checks
+
+# The command alone, on a layout that is built already
+spare-signoff-run:
+	signoff run $(SPARE_CONFIG) -D build_dir=$(SPARE_DIR) -D base_dir=$(ECO_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT)/kvg | tee $(SPARE_DIR)/logs/signoff.log
 
 # The routed bus check holds the spare database to the table of release 1.2.
 # Two port-output rows fail it by 6.8 ps, because sign-off refers port

@@ -176,11 +176,12 @@ of its inputs changes. `make eco-gds` applies the patches of release 1.1 to a co
 testbench, synthesizes the copy and makes the functional ECO on that database in `build/kvg_eco`.
 `make spare-gds` places the spare cells into it (`build/kvg_spare`, with the spare list
 `spares.tsv`), and `make fix-gds` applies the patches of release 1.2, maps the changed logic onto the
-spare types and makes the fix in the metal layers alone (`build/kvg_fix`). `make signoff` runs the
-whole sign-off of the four layouts of the chain in turn and our own checks and reports on each, and
-beside them builds and signs off the 1300 MHz grade with its checks (`make grade-signoff`, output in
-`build/kvg_1300/logs/make_grade_signoff.log`), then compares the two abstracts (`SIGNOFF_FLAGS`
-passes `--release` or `--record`). Each sign-off took about an hour on this machine. `make fix-handoff` writes and reads back the hand-off views of
+spare types and makes the fix in the metal layers alone (`build/kvg_fix`). `make signoff` builds the
+four layouts of the chain, signs them off two at a time and then runs our own checks and reports on
+each, and beside them builds and signs off the 1300 MHz grade with its checks (`make grade-signoff`,
+output in `build/kvg_1300/logs/make_grade_signoff.log`), then compares the two abstracts
+(`SIGNOFF_FLAGS` passes `--release` or `--record`). Each sign-off took about an hour alone on this
+machine; the whole target has not been run in this form yet. `make fix-handoff` writes and reads back the hand-off views of
 release 1.2 (GDS, netlist, LEF with supply pins, SPEF at SS, TT and FF, Liberty views with the
 block's OCV for the function mode at SS, TT and FF and for scan shift at SS and FF, SDC for each
 mode) and compares each Liberty view with the block (`make eco-handoff` and `make handoff` do the
