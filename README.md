@@ -167,7 +167,7 @@ failing cases, the flow through placement, the bus plan check on the placed desi
 case, our own scan shift check, equivalence, and the early sign-off on the placed design. For the 1300 MHz grade it runs the bench at the grade's
 period, the flow through placement with the spares, the placed floorplan and bus plan checks, the
 pin comparison with release 1.2 and its failing case (one pin moved), the scan shift check,
-equivalence of the synthesized and placed netlists, and the early sign-off. The 24 steps took 20 to
+equivalence of the synthesized and placed netlists, and the early sign-off. The 24 steps took 15 to
 22 minutes on a clean clone with an empty `HOME`.
 
 `make gds` builds every layout stage of release 1.0 into `build/kvg` (synthesis, floorplan, power
