@@ -32,7 +32,8 @@ GRADE_PIN_REFERENCE := build/kvg_fix/handoff/kvg.lef
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(GRADE_DIR)))
 
 .PHONY: grade-reset-sweep grade-check-bus-plan grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed grade-bus-plan grade-scan-shift grade-pin-table grade-src grade-synth grade-place grade-gds grade-function grade-equiv grade-early grade-check-floorplan \
-    grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed
+    grade-pins-placed grade-pins grade-pins-fails grade-signoff grade-checks grade-handoff grade-picture grade-picture-routed \
+    grade-pclk-limit grade-memory-latency
 
 # Patched copy of release 1.2
 grade-src: $(GRADE_DIR)/design.json
@@ -111,7 +112,7 @@ grade-signoff: $(GRADE_DIR)/design.json
 
 # The comparison with release 1.2's abstract (grade-pins) runs once the chain
 # has built it, after both sign-offs.
-grade-checks: grade-reset-sweep grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed
+grade-checks: grade-reset-sweep grade-pclk-limit grade-memory-latency grade-scan-shift grade-reset-x grade-reset-x-netlist grade-check-routed grade-hold-compare grade-path-report grade-bus-plan-routed
 
 grade-reset-x: $(GRADE_DIR)/design.json
 	@mkdir -p $(GRADE_DIR)/simchk
@@ -159,6 +160,53 @@ grade-reset-sweep: $(GRADE_DIR)/design.json
 	python3 grade/design_json.py $(DESIGN_JSON) $(GRADE_SWEEP_DIR)/design.json $(GRADE_SWEEP_DIR)/src $(GRADE_PERIOD_NS) $(GRADE_SDC)_flow.sdc $(GRADE_BENCH_RUNS)
 	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_SWEEP_DIR) --only bench --out $(GRADE_SWEEP_DIR)/signoff -j 8 | tee $(GRADE_SWEEP_DIR)/signoff.log
 	grep -h 'report_core_reset:' $(GRADE_SWEEP_DIR)/signoff/bench/run.test=first_fault*.log
+
+# Limits in time (design review G8 and G9)
+# The settle count after a core reset and the sixteen slots are counted in
+# core cycles, so their limits in time shrink with the period. The event
+# crossing's unit bench runs at the slowest pclk of each grade, taking the
+# periods from the constraints, and must reject the grade at 80 MHz by the
+# specification's rule and lose events at 40 MHz. The memory latency runs take
+# a copy of the locked testbench whose workload sets its latency by plusarg.
+CORE_PERIOD_NS := $(shell python3 -c "print($$(sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' constraints/kvg_func.sdc) / 1000)")
+HANDSHAKE_DIR := $(GRADE_DIR)/event_handshake
+HANDSHAKE_RTL := kvg_sync2 kvg_reset_sync kvg_event_sync
+
+# $(call event_handshake,NAME,CORE_NS,PCLK_NS) runs the unit bench into NAME.log.
+define event_handshake
+$(SIM_RTL_RUN) -f $(HANDSHAKE_DIR)/files.f --top event_handshake_tb +period_ns=$(2) +pclk_ns=$(3) > $(HANDSHAKE_DIR)/$(1).log 2>&1
+endef
+
+grade-pclk-limit: $(GRADE_DIR)/design.json
+	rm -rf $(HANDSHAKE_DIR)
+	mkdir -p $(HANDSHAKE_DIR)
+	printf '%s\n' $(foreach module,$(HANDSHAKE_RTL),$(abspath $(GRADE_SRC)/rtl/$(module).sv)) $(abspath tests/event_handshake_tb.sv) > $(HANDSHAKE_DIR)/files.f
+	$(call event_handshake,grade_86mhz,$(GRADE_PERIOD_NS),11.628) || { tail -5 $(HANDSHAKE_DIR)/grade_86mhz.log; exit 1; }
+	$(call event_handshake,release_1_2_80mhz,$(CORE_PERIOD_NS),12.5) || { tail -5 $(HANDSHAKE_DIR)/release_1_2_80mhz.log; exit 1; }
+	! $(call event_handshake,grade_80mhz,$(GRADE_PERIOD_NS),12.5)
+	grep -q ' 0 lost, 0 duplicated, [1-9][0-9]* short of the rule' $(HANDSHAKE_DIR)/grade_80mhz.log
+	! $(call event_handshake,grade_40mhz,$(GRADE_PERIOD_NS),25.0)
+	grep -q ' [1-9][0-9]* lost, ' $(HANDSHAKE_DIR)/grade_40mhz.log
+	@grep -h 'event handshake:' $(HANDSHAKE_DIR)/grade_86mhz.log $(HANDSHAKE_DIR)/release_1_2_80mhz.log $(HANDSHAKE_DIR)/grade_80mhz.log $(HANDSHAKE_DIR)/grade_40mhz.log
+
+# The workload at 950 cycles of memory latency (731 ns at the grade's period)
+# must keep one tile every 64 cycles, and at 1,000 cycles (769 ns) must not.
+GRADE_LATENCY_DIR := $(GRADE_DIR)/memory_latency
+GRADE_LATENCY_CYCLES := 950
+GRADE_LATENCY_BAD_CYCLES := 1000
+
+grade-memory-latency: $(GRADE_DIR)/design.json
+	rm -rf $(GRADE_LATENCY_DIR)
+	mkdir -p $(GRADE_LATENCY_DIR)
+	cp -r $(GRADE_SRC) $(GRADE_LATENCY_DIR)/src
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_LATENCY_DIR)/src < tests/cases/workload_latency.patch
+	python3 grade/design_json.py $(DESIGN_JSON) $(GRADE_LATENCY_DIR)/all.json $(GRADE_LATENCY_DIR)/src $(GRADE_PERIOD_NS) $(GRADE_SDC)_flow.sdc $(GRADE_BENCH_RUNS)
+	python3 tests/bench_runs.py $(GRADE_LATENCY_DIR)/all.json $(GRADE_LATENCY_DIR)/good/design.json +workload_latency=$(GRADE_LATENCY_CYCLES) --test workload
+	python3 tests/bench_runs.py $(GRADE_LATENCY_DIR)/all.json $(GRADE_LATENCY_DIR)/bad/design.json +workload_latency=$(GRADE_LATENCY_BAD_CYCLES) --test workload
+	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_LATENCY_DIR)/good --only bench --out $(GRADE_LATENCY_DIR)/good/signoff -j 2 | tee $(GRADE_LATENCY_DIR)/good.log
+	signoff run $(GRADE_CONFIG) -D build_dir=$(GRADE_LATENCY_DIR)/bad --only bench --out $(GRADE_LATENCY_DIR)/bad/signoff -j 2 | tee $(GRADE_LATENCY_DIR)/bad.log
+	python3 tests/tile_interval.py $(GRADE_LATENCY_DIR)/good/signoff/bench --max 64
+	! python3 tests/tile_interval.py $(GRADE_LATENCY_DIR)/bad/signoff/bench --max 64
 
 grade-handoff: $(GRADE_DIR)/design.json
 	$(GRADE_SUBMAKE) gds handoff handoff-check-fails handoff-compare
