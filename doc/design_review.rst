@@ -279,15 +279,20 @@ runs included, are recorded in runs/.
      - medium
      - The function stays that of 1.2. The integration notes ask the grade for ``pclk`` of 86 MHz or
        faster (85.3 MHz is the edge)
-     - not tested: the locked testbench runs ``pclk`` at 10 ns
+     - ``make grade-pclk-limit`` (in the grade's checks and CI): a unit bench of the event crossing
+       after a core reset passes the grade at 86 MHz and release 1.2 at 80 MHz, and fails the grade
+       at 80 MHz by the rule and at 40 MHz by lost events; the rule's edge was 84.0 MHz for the
+       grade (run record grade_1300_time_limits)
    * - G9
      - Sixteen slots keep the full rate while the memory latency stays below about 950 cycles, which
        is 790 ns at 1.2 GHz but 731 ns at 1.3 GHz. A channel with 760 ns holds a slot for 1,056 cycles
        at 769 ps, one tile every 66 cycles
      - medium
      - The specification and the integration notes give the grade's limit as 731 ns
-     - not tested in ns: the testbench sets the memory latency in cycles, and the workload meets 64
-       cycles a tile at its latency
+     - ``make grade-memory-latency`` (in the grade's checks): a copy of the testbench whose workload
+       takes its latency by plusarg keeps 64.0 cycles a tile at 950 cycles (730.7 ns) and not at
+       1,000 (66.6); the full rate held to 955 cycles, 734.6 ns (run record
+       grade_1300_time_limits)
    * - G10
      - ``make signoff`` signed off only the four layouts of the release 1.2 chain, so a clean run
        could pass while the grade fails

@@ -419,6 +419,10 @@ What differs between the grades:
 
 The settle count and the memory latency are counted in core cycles, so their limits in time shrink
 with the period (specification, section 1300 MHz grade). The required ``pclk`` of 100 MHz keeps
-6.9 ns of margin on the settle count. The input hold bounds of the section Input hold are those
+6.9 ns of margin on the settle count. Both limits are tested on the grade's RTL: the event crossing's
+unit bench meets the settle count's rule at 86 MHz (and release 1.2 at 80 MHz) and misses it on the
+grade at 80 MHz, and the workload keeps one tile every 64 cycles up to 955 cycles of memory latency,
+734.6 ns at the grade's period (``make grade-pclk-limit`` and ``make grade-memory-latency``; run
+record grade_1300_time_limits). The input hold bounds of the section Input hold are those
 measured on release 1.2 and were not measured again on the grade; the grade's sign-off meets hold
 with the same port model (a ``BUFx4_ASAP7_75t_L`` at each input).

@@ -149,11 +149,23 @@ the design review (G1 to G15). Open for the grade:
   layouts (the release 1.2 chain beside the grade); it has not been run. Run 12 was made in the
   working folder, with `--record`.
 - The hold compare reads the flow up to 5.8 ps above sign-off at one FF end
-  (`bank0.read_slice0.q[6]/SI`, +3.6 ps at sign-off), more than the grade's 4 ps margin.
+  (`bank0.read_slice0.q[6]/SI`, from `scan_in[9]`, +3.6 ps at sign-off), more than the grade's 4 ps
+  margin. The cause is the port budgets' reference register: sign-off picks the register nearest
+  the mean clock arrival at each corner on its own (`port0.output_slice2.q[91]` at FF), while the
+  flow, with both corners loaded, keeps one for both (`bank1.read_slice2.q[73]`), whose FF arrival
+  is 5.6 ps later; with sign-off's own parasitics the flow still read +5.6 ps there. Every port
+  path of the flow carries such an offset; the next layout should reference the FF register for
+  the minimum port delays.
 - The locked testbench's core reset sweep is sized in core cycles for 833 ps and stops 6 ns short of
   the handshake at 769 ps (design review G12). A widened copy of it passes on the grade's RTL
-  (`make grade-reset-sweep`, 279 trials), but the grade's limits in time on `pclk` (86 MHz or
-  faster) and on memory latency (731 ns) are not tested (G8, G9).
+  (`make grade-reset-sweep`, 279 trials). The grade's limits in time are tested outside the locked
+  bench (G8, G9; [runs/grade_1300_time_limits.rst](runs/grade_1300_time_limits.rst)): a unit bench
+  of the event crossing meets the settle count's rule at `pclk` 86 MHz and misses it at 80 MHz
+  (`make grade-pclk-limit`), and the workload keeps one tile every 64 cycles at 950 cycles of memory
+  latency, 731 ns, and not at 1,000 (`make grade-memory-latency`; the full rate held to 955).
+- The locked testbench's `apb_reset` run holds only near its 10 ns `pclk`: at 11.6 and 12.5 ns the
+  tile that it faults is already resident, so no error is raised (found with a copy of the bench,
+  same record).
 - Holding port 3's crossbar and station registers north of the row overflowed global route, so
   port 3 still crosses the row twice ([runs/grade_1300_port3_trial.rst](runs/grade_1300_port3_trial.rst)).
 - The window's `kept + 1` mutant survives on the grade too.
@@ -164,11 +176,12 @@ the design review (G1 to G15). Open for the grade:
 command's lock, design, bench, coverage and mutant checks, the bench checks of releases 1.1 and 1.2
 (their patched testbenches on their patched RTL), our own reset and floorplan checks with their
 failing cases, the flow through placement, the bus plan check on the placed design and its failing
-case, our own scan shift check, equivalence, and the early sign-off on the placed design. For the 1300 MHz grade it runs the bench at the grade's
-period, the flow through placement with the spares, the placed floorplan and bus plan checks, the
+case, our own scan shift check, equivalence, and the early sign-off on the placed design. For the
+1300 MHz grade it runs the bench at the grade's period, the event crossing's unit bench at the
+slowest `pclk` of each grade with its two failing cases, the flow through placement with the spares, the placed floorplan and bus plan checks, the
 pin comparison with release 1.2 and its failing case (one pin moved), the scan shift check,
 equivalence of the synthesized and placed netlists, and the early sign-off. The 24 steps took 15 to
-22 minutes on a clean clone with an empty `HOME`.
+22 minutes on a clean clone with an empty `HOME`, before the unit bench made them 25.
 
 `make gds` builds every layout stage of release 1.0 into `build/kvg` (synthesis, floorplan, power
 grid, placement, tree, routing, timing ECO on extracted wires, GDS), each rerun only when the content
