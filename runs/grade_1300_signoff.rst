@@ -117,3 +117,16 @@ every control register within 35.4 um of a group), the pins of the grade's abstr
 -0.03 to +5.78 ps above sign-off at sign-off's 20 worst FF ends, so one end
 (``bank0.read_slice0.q[6]/SI``, sign-off +3.6 ps) differs by more than the 4 ps margin; it meets
 hold, but the margin does not cover every end.
+
+The cause was found afterwards, on the same layout, by reading that end's path in the flow's timer
+with the flow's extraction, then with sign-off's own parasitics for each corner (+5.78 and +5.60 ps
+over sign-off): the end is the first flop of chain 9, fed from ``scan_in[9]``, and its input delay
+counts from the port budgets' reference register. Sign-off chooses the register nearest the mean
+clock arrival at each corner in a run of its own (``port0.output_slice2.q[91]`` at FF,
+``crossbar_slice1.port0.q[11]`` at SS, ``bank3.read_slice3.q[24]`` at TT), while the flow, with both
+corners loaded in one session, keeps one register for both (``bank1.read_slice2.q[73]``), whose FF
+arrival is 163.6 ps against 158.0 ps. The 5.6 ps between them is the whole difference. Every port
+path of the flow is offset by its corner's difference between the two registers; the 3.9 ps seen
+on input ports in release 1.0 may have the same cause, which was not checked. A next layout should give the minimum port
+delays the FF corner's register and the maximum ones the SS corner's; the grade's layout was not
+changed.
