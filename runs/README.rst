@@ -313,3 +313,13 @@ run.
      - 0
      - 7,905
      - 49,191
+   * - Release run of release 2.0 (``release_2_0.rst``)
+     - ceac056
+     - SIGNOFF PASS at the release bars, all five levels
+     - +22.5 (grade), +55.9 (fix)
+     - 0
+     - +1.7, +1.6
+     - 0
+     - 0
+     - 7,905 (grade)
+     - 49,191 (grade)

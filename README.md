@@ -7,9 +7,9 @@ every tile to the four query-tile matrix arrays that asked for it, under tile cr
 is implemented flat in ASAP7 at 1.2 GHz, with 18 SRAM macros and about 47,000 cells as placed. The
 chip carries 32 of them, one per HBM3E channel. The current release is 1.2: 23 groups of spare cells
 placed into the routed database of release 1.1, and the fix of a short core reset that lost an error
-report, made in the metal layers alone on those spares. A 1300 MHz grade of the same function, die and pins,
-for chips on 10.4 Gb/s channels, is signed off (run 12) and waits for its release run as release
-2.0.
+report, made in the metal layers alone on those spares. Release 2.0 adds a 1300 MHz grade of the same
+function, die and pins, for chips on 10.4 Gb/s channels, signed off in the same release run as the
+release 1.2 chain.
 
 ![Placed layout by unit](runs/kvg_placed.png)
 
@@ -33,7 +33,7 @@ Clones of main carry no tags, so each release is named here by its commit.
 | 1.0 | 0838c48 (tag `v1.0`) | `build/kvg`, layout of cc6bc2a | run 6 (recorded), release run on 0838c48 ([runs/release.rst](runs/release.rst)) | first release |
 | 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | run 8 (recorded, layout of a7fcf31), release run on f4062a7 ([runs/release_1_1.rst](runs/release_1_1.rst)) | ERROR_INDEX names the first fault of a group; Liberty views with the block's OCV, and scan-shift views; `rst_n` must stay low for 5 `pclk` cycles |
 | 1.2 | 545eee2 | `build/kvg_spare`, spare cells on the routed database of 1.1; `build/kvg_fix`, the fix in metal only on it | run 9 (spare database) and run 10 (fix), both recorded; release run on 545eee2 ([runs/release_1_2.rst](runs/release_1_2.rst)) | 23 groups of spare cells (575 spares); `rst_n` of any width loses no error report (design review E2); input hold bounds for the top; faster testbench |
-| 2.0 (not released) | none yet | `build/kvg_1300`, the RTL of release 1.2 implemented again at 769.2 ps in the same die and pins, spares placed with the design | run 12 (recorded, layout of a6d0574, [runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)); no release run yet | the 1300 MHz grade (`kvg-1300`) |
+| 2.0 | ceac056 | `build/kvg_1300`, the RTL of release 1.2 implemented again at 769.2 ps in the same die and pins, spares placed with the design; the layouts of release 1.2 as they were | run 12 (recorded, layout of a6d0574, [runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)); release run on ceac056 of all five layouts, 161 minutes ([runs/release_2_0.rst](runs/release_2_0.rst)) | the 1300 MHz grade (`kvg-1300`) |
 
 `make gds` still builds the database of release 1.0 from its own RTL, testbench, constraints and
 layout scripts, which the later releases leave as they are, `make eco-gds` builds release 1.1 on it
@@ -50,7 +50,8 @@ Release 1.2's figures are those of sign-off run 10 ([runs/signoff.csv](runs/sign
 `kvg-fix`) on the layout of the metal-only fix, made by the scripts of commit be893f6 on the spare
 database of commit efcef96 (run 9); later commits leave both unchanged. The 1300 MHz grade's figures
 are those of sign-off run 12 (rows `kvg-1300`) on the grade's layout of commit a6d0574, which later
-commits rebuild unchanged. Each grade is held to its own limits; where they differ, the grade's
+commits rebuild unchanged; the release run of release 2.0 (commit ceac056) read every one of them
+again. Each grade is held to its own limits; where they differ, the grade's
 value follows the slash.
 
 | Target | Specification | Release 1.2 | 1300 MHz grade |
@@ -85,7 +86,8 @@ estimate of SRAM power, so they are estimates.
 PASS at the release bars for all four layouts of the chain (kvg 29 passed, kvg-eco, kvg-spare and
 kvg-fix 30 each, record checks among them), with every final DEF byte for byte as before
 ([runs/release_1_2.rst](runs/release_1_2.rst), which also tells how the fix's part was run a second
-time in that clone). Run 9, the
+time in that clone). The release run of release 2.0 signed the four off again in one make call,
+with the same verdicts and final DEFs ([runs/release_2_0.rst](runs/release_2_0.rst)). Run 9, the
 recorded sign-off of the spare database, and run 10, the recorded sign-off of the fix, gave SIGNOFF
 PASS (29 passed each; frozen, equivalence and the RTL check among them). The fix's [frozen] table
 keeps the base layers of the spare database, so sign-off saw no cell added, removed, resized or
@@ -135,19 +137,20 @@ The RTL of release 1.0 is frozen as it stands since commit 8418f3f, and the late
 only through eco/rtl.patch and eco/rtl_1_2.patch. The outline is that of RTL freeze: die 334.80 x
 167.40 um (56,045 um2), core 330.48 x 163.08 um (53,895 um2).
 
-**1300 MHz grade.** The grade is signed off but not released. Run 12 gave SIGNOFF PASS kvg-1300
-(28 passed, record among those not applicable, since it made the record) on the layout of a6d0574,
-and our own checks pass on it: the scan shift through all 16 chains, the four-state reset check on
-the RTL of release 1.2 and on the routed netlist, the routed floorplan check with the spare list,
-the pins of its abstract against release 1.2's, its bus plan held to the routed layout, the worst
-path report and the hold compare ([runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)). Its
-hand-off views are built and read back, and each Liberty view agrees with the block within 2 ps
-(`make grade-handoff`). The plan and its review are in the specification (section 1300 MHz grade) and
-the design review (G1 to G15). Open for the grade:
+**1300 MHz grade.** The grade is signed off and released as release 2.0. Its release run on a clean
+clone of ceac056 gave SIGNOFF PASS kvg-1300 at the release bars (29 passed, the record check among
+them) beside SIGNOFF PASS for the four layouts of the release 1.2 chain, in 161 minutes, with every
+final DEF byte for byte as before ([runs/release_2_0.rst](runs/release_2_0.rst)). Its figures are
+those of run 12, which gave SIGNOFF PASS kvg-1300 on the layout of a6d0574 in the working folder
+with `--record`. Our own checks pass on it in the release run: the core reset sweep widened for its
+period, the scan shift through all 16 chains, the four-state reset check on the RTL of release 1.2
+and on the routed netlist, the routed floorplan check with the spare list, the pins of its abstract
+against release 1.2's (2,811 of 2,811), its bus plan held to the routed layout (159 of 159), the
+worst path report and the hold compare ([runs/grade_1300_signoff.rst](runs/grade_1300_signoff.rst)).
+Its hand-off views are built and read back, and each Liberty view agrees with the block within 2 ps
+(`make grade-handoff`). The plan and its review are in the specification (section 1300 MHz grade)
+and the design review (G1 to G15). Open for the grade, none of them a sign-off item:
 
-- Release 2.0 needs a clean-clone `make signoff SIGNOFF_FLAGS=--release`, which signs off the five
-  layouts (the release 1.2 chain beside the grade); it has not been run. Run 12 was made in the
-  working folder, with `--record`.
 - The hold compare reads the flow up to 5.8 ps above sign-off at one FF end
   (`bank0.read_slice0.q[6]/SI`, from `scan_in[9]`, +3.6 ps at sign-off), more than the grade's 4 ps
   margin. The cause is the port budgets' reference register: sign-off picks the register nearest
