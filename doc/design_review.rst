@@ -299,7 +299,8 @@ runs included, are recorded in runs/.
      - medium
      - ``make signoff`` runs the grade's sign-off and checks beside the chain, and the pin comparison
        of the two abstracts after both
-     - the release run of release 2.0
+     - the release run of release 2.0: SIGNOFF PASS for all five layouts and every check passed
+       but the spare database's listed bus miss, in 161 minutes (run record release_2_0)
    * - G11
      - The grade's checks named a bus plan table that did not exist, and the table of 1.2 is off by
        the period (port 1 output, slice 2: +155.4 ps in 1.2, about +91 ps at 769 ps)
