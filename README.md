@@ -181,10 +181,11 @@ command's lock, design, bench, coverage and mutant checks, the bench checks of r
 failing cases, the flow through placement, the bus plan check on the placed design and its failing
 case, our own scan shift check, equivalence, and the early sign-off on the placed design. For the
 1300 MHz grade it runs the bench at the grade's period, the event crossing's unit bench at the
-slowest `pclk` of each grade with its two failing cases, the flow through placement with the spares, the placed floorplan and bus plan checks, the
-pin comparison with release 1.2 and its failing case (one pin moved), the scan shift check,
-equivalence of the synthesized and placed netlists, and the early sign-off. The 24 steps took 15 to
-22 minutes on a clean clone with an empty `HOME`, before the unit bench made them 25.
+slowest `pclk` of each grade with its two failing cases, the flow through placement with the
+spares, the placed floorplan and bus plan checks, the pin comparison with release 1.2 and its failing case (one pin moved), the scan shift check,
+equivalence of the synthesized and placed netlists, and the early sign-off. The 25 steps took 18
+minutes on a clean clone of 2ced66e with an empty `HOME` (the 24 before the unit bench took 15 to
+22 minutes).
 
 `make gds` builds every layout stage of release 1.0 into `build/kvg` (synthesis, floorplan, power
 grid, placement, tree, routing, timing ECO on extracted wires, GDS), each rerun only when the content
