@@ -350,19 +350,20 @@ $(PATH_REPORT_DIR)/paths_%.tsv: flow/path_report.tcl $(FLOW_COMMON) $(SIGNOFF_OU
 # Scan shift and reset checks
 SIMCHK_DIR := build/simchk
 SCAN_NETLIST = $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.v)
+SCAN_CHAINS = $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/scan_chains.txt,$(BUILD_DIR)/scan_chains_place.txt)
 
 .PHONY: scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails
 
 # Every chain of the latest netlist must give its pattern back after exactly its length.
 scan-shift: $(BUILD_DIR)/place.v
 	@mkdir -p $(SIMCHK_DIR)
-	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SCAN_NETLIST) --chains $(BUILD_DIR)/scan_chains.txt --work $(SIMCHK_DIR)/scan 2>&1 | tee $(SIMCHK_DIR)/scan_shift.log
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SIMCHK_DIR)/scan 2>&1 | tee $(SIMCHK_DIR)/scan_shift.log
 
 # The scan check must reject the placed netlist with one flop cut out of chain 5.
 scan-shift-fails: $(BUILD_DIR)/place.v
 	@mkdir -p $(SIMCHK_DIR)
-	python3 tests/break_scan_chain.py $(BUILD_DIR)/place.v $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains.txt --chain 5
-	! SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains.txt --work $(SIMCHK_DIR)/scan_broken > $(SIMCHK_DIR)/scan_shift_broken.log 2>&1
+	python3 tests/break_scan_chain.py $(BUILD_DIR)/place.v $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains_place.txt --chain 5
+	! SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(SIMCHK_DIR)/broken_chain.v --chains $(BUILD_DIR)/scan_chains_place.txt --work $(SIMCHK_DIR)/scan_broken > $(SIMCHK_DIR)/scan_shift_broken.log 2>&1
 	grep -q '^chain 5 FAIL: length' $(SIMCHK_DIR)/scan_shift_broken.log
 	grep -qx '15 passed, 1 failed' $(SIMCHK_DIR)/scan_shift_broken.log
 	@echo "scan shift check rejects the cut chain 5 ($$(tail -1 $(SIMCHK_DIR)/scan_shift_broken.log))"

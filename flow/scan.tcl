@@ -176,6 +176,10 @@ proc scan_safe_end {flops clock} {
   error "scan: every flop of a $clock chain is a synchronizer input"
 }
 
+# Chain lists
+# Each stage that orders the chains writes its own list (scan_chains_floorplan.txt,
+# scan_chains_place.txt, and scan_chains.txt from the clock tree stage on), so that a stage run
+# again alone never leaves a list that differs from the later stages' netlists.
 proc scan_write_list {file chains} {
   set channel [open $file w]
   dict for {chain flops} $chains {
@@ -257,7 +261,7 @@ proc scan_swap {} {
   dict for {chain flops} $chains {
     scan_connect_chain $chain $flops
   }
-  scan_write_list $env(BUILD_DIR)/scan_chains.txt $chains
+  scan_write_list $env(BUILD_DIR)/scan_chains_floorplan.txt $chains
   puts "scan: $swapped flops swapped, [llength $core] on clk in $scan_core_chains chains, [llength $apb] on pclk"
 }
 
@@ -296,7 +300,7 @@ proc scan_stitch {} {
   dict for {chain flops} $chains {
     scan_connect_chain $chain $flops
   }
-  scan_write_list $env(BUILD_DIR)/scan_chains.txt $chains
+  scan_write_list $env(BUILD_DIR)/scan_chains_place.txt $chains
 
   set lengths [lmap {chain flops} $chains {llength $flops}]
   puts "scan: chains stitched by location, lengths $lengths"
@@ -315,7 +319,7 @@ proc scan_leaf_order {} {
   global env scan_leaf_window
   set block [ord::get_db_block]
   set chains {}
-  set list [open $env(BUILD_DIR)/scan_chains.txt]
+  set list [open $env(BUILD_DIR)/scan_chains_place.txt]
   while {[gets $list line] >= 0} {
     lassign $line chain position name
     set inst [$block findInst $name]
