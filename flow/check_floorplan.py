@@ -89,6 +89,7 @@ def parse_def(path):
 
     pins = section(text, "PINS") or ""
     design["pins"] = []
+    design["pin_boxes"] = {}
     for entry in pins.split(";"):
         name = re.search(r"-\s+(\S+)", entry)
         if not name or re.search(r"\+\s+USE\s+(POWER|GROUND)", entry):
@@ -97,6 +98,11 @@ def parse_def(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         design["pins"].append((name.group(1).replace("\\", ""), layer.group(1) if layer else None,
                                (int(place.group(1)) / dbu, int(place.group(2)) / dbu) if place else None))
+        rect = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if layer and place and rect:
+            x, y = int(place.group(1)), int(place.group(2))
+            x1, y1, x2, y2 = (int(value) for value in rect.groups())
+            design["pin_boxes"][name.group(1).replace("\\", "")] = (layer.group(1), x + x1, y + y1, x + x2, y + y2)
 
     blockages = section(text, "BLOCKAGES") or ""
     design["blockages"] = []
@@ -275,6 +281,8 @@ def check_spares(design, sizes, spares, plan, check):
             problems.append("%s holds %s" % (group, sorted(counts.items())))
     logic = sum(count for (master, kind), count in wanted.items() if kind not in ("tielo", "tiehi"))
     area = sum(sizes[s["master"]][0] * sizes[s["master"]][1] for s in spares)
+    if len(groups) != int(plan["spare_group_count"]):
+        problems.append("%d groups, the plan has %s" % (len(groups), plan["spare_group_count"]))
     check.report(not problems and spares, "spare_cells",
                  "%d groups of %d cells (%d of logic), %d cells, %.1f um2, each at its listed place%s"
                  % (len(groups), sum(wanted.values()), logic, len(spares), area,
@@ -340,6 +348,11 @@ def main():
     check.report(1.995 <= aspect <= 2.005, "die_aspect", "die %.3f x %.3f um, width over height %.4f (1.995 to 2.005)"
                  % (width, height, aspect))
 
+    # The die of the settings, which a later grade may fix outright
+    want = [0.0, 0.0, float(settings["die_width"]), float(settings["die_height"])]
+    check.report(all(abs(a - b) < 1e-3 for a, b in zip(die, want)), "outline",
+                 "die (%.3f %.3f) to (%.3f %.3f) um, settings %.3f x %.3f um" % (*die, want[2], want[3]))
+
     # SLVT share of the cells, fill, decap and taps aside
     logic = [c for c in components if classes.get(c[1]) != "BLOCK"
              and not re.match(r"(FILLER|DECAP|TAPCELL)", c[1])]
@@ -404,6 +417,13 @@ def main():
                  "%d slot macros in %d units of R180 and MX around a channel, slices 0 to 3 from west to east%s"
                  % (len(rams), len(units), "; " + "; ".join(problems) if problems else ""))
 
+    row_y = float(settings["row_y"])
+    bottoms = sorted({round(box[1], 3) for _, west_box, east_box in units for box in (west_box, east_box)})
+    check.report(len(units) == 8 and bottoms == [round(row_y, 3)], "row_height",
+                 "macro row at y %s um, settings %.3f um (north strip %.2f um, south strip %.2f um)"
+                 % (bottoms, row_y, float(settings["core_margin"]) + float(settings["core_height"]) - row_y - float(settings["ram_height"]),
+                    row_y - float(settings["core_margin"])))
+
     queues = [c for c in components if c[1] == settings["queue_master"]]
     bad = [c[0] for c in queues if DEF_ORIENT.get(c[4]) != "MY"]
     check.report(len(queues) == 2 and not bad, "queue_orientation",
@@ -457,6 +477,19 @@ def main():
                 problems.append("%s at x %.2f, outside its slice %.2f to %.2f" % (name, point[0], span[0], span[1]))
     check.report(not problems and design["pins"], "pin_sides", "%d ports checked against their edges%s"
                  % (len(design["pins"]), "; %d wrong, first: %s" % (len(problems), "; ".join(problems[:3])) if problems else ""))
+
+    # Pin plan: a grade that takes its pins from a table keeps every pin's layer and box.
+    if settings.get("pin_table"):
+        table = open(os.path.join(args.root, settings["pin_table"])).read()
+        planned = {name: (layer, *map(int, box)) for name, layer, *box in
+                   re.findall(r"^\s*\{(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)\}$", table, re.M)}
+        placed = design["pin_boxes"]
+        moved = sorted(name for name in planned if placed.get(name) != planned[name])
+        extra = sorted(set(placed) - set(planned))
+        check.report(bool(planned) and not moved and not extra, "pin_plan",
+                     "%d pins of %s, %d off their planned layer and box, %d not in the plan%s"
+                     % (len(planned), settings["pin_table"], len(moved), len(extra),
+                        ", first " + ", ".join((moved + extra)[:3]) if moved or extra else ""))
 
     # routing layers
     top = settings["signal_layers"].split("-")[-1]

@@ -41,9 +41,10 @@ for {set row 0} {$row < $spare_south_rows} {incr row} {
     lappend centres [list south $x $y]
   }
 }
+set north_pitch [expr {min($spare_north_pitch, (($core_x1 - $core_x0) / double($dbu) - 1.5 * $spare_first_x) / ($spare_north_groups - 1))}]
 for {set row 0} {$row < $spare_north_rows} {incr row} {
   set y [expr {round($row_y1 + ($row + 0.5) * ($core_y1 - $row_y1) / double($spare_north_rows))}]
-  foreach x [spare_columns $core_x0 $core_x1 $spare_north_pitch] {
+  foreach x [spare_columns $core_x0 $core_x1 $north_pitch] {
     lappend centres [list north $x $y]
   }
 }
@@ -52,7 +53,10 @@ for {set group 0} {$group < $spare_east_groups} {incr group} {
   set y [expr {round($row_y0 + ($group + 1) * ($row_y1 - $row_y0) / double($spare_east_groups + 1))}]
   lappend centres [list east $x $y]
 }
-puts "spare: [llength $centres] groups"
+puts "spare: [llength $centres] groups, north pitch [format %.2f $north_pitch] um"
+if {[llength $centres] != $spare_group_count} {
+  error "the spare plan has $spare_group_count groups, the core takes [llength $centres]"
+}
 
 # Free space
 # A row's taken spans are its cells other than fill, and every placement

@@ -42,6 +42,13 @@ set spare_north_pitch 60.0
 set spare_east_groups 1
 set spare_first_x 20.0
 
+# Count
+# Eight columns of two south groups, six north groups and the east group. A
+# narrower core closes up the north pitch to keep six north groups, the last
+# within half a first offset of the core's east edge.
+set spare_north_groups 6
+set spare_group_count 23
+
 # Reach
 # Every register of the control, event, crossing and APB logic must have a
 # group centre within this Manhattan distance, and every other register within

@@ -1,4 +1,4 @@
-# Sign-off configuration of the spare cells: release 1.1 with 24 groups of
+# Sign-off configuration of the spare cells: release 1.1 with 23 groups of
 # spare cells placed into its routed database
 include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
 name = "kvg-spare"
