@@ -818,3 +818,327 @@ The grade carries its spares from the start. The spare plan above is placed in t
 after timing-driven placement and before the clock tree, with the same groups, centres and ties,
 and its spare list is ``build/kvg_1300/spares.tsv``. The spares are locked and kept from repair,
 and their flops stay off the scan chains until a fix wires them.
+
+
+Compact derivative
+------------------
+
+The chip carries 32 instances, so the block's area is paid 32 times. At 56% the strips of release
+1.2 are only about a quarter full, and its die is set by the utilization, not by the macro row,
+which needs only 302.08 um of the 330.48 um core width. The compact derivative (release 3.0) is the
+function of release 1.2 (the RTL of release 1.0 with the patches of releases 1.1 and 1.2,
+``LOOKAHEAD`` at 6) implemented again from synthesis at 1.2 GHz in a die of 315.36 x 157.68 um.
+Clocks, modes, port names and budgets, the 800 ps bound on the crossings and reset inputs, the
+customer's SRAM estimate, the SLVT share, the drop limit and the signal layers M1 to M7 are those of
+the first grade. Only the outline and the pin places change, so the derivative is a new hand-off
+with its own abstract, and the chip floorplan that takes it uses the new LEF.
+
+Its sign-off level is ``kvg-compact`` (``signoff/kvg_compact.toml``) with its own limits. The layout
+is built in ``build/kvg_compact`` by the same scripts as release 1.0, with ``compact/settings.tcl``
+on top of ``flow/settings.tcl``, and ``compact/compact.mk`` holds its targets. The constraints
+``constraints/kvg_compact_func.sdc``, ``kvg_compact_shift.sdc`` and ``kvg_compact_flow.sdc`` take
+the first grade's files, and the layout's file adds the hold reference of section Hold at the fast
+corner below.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The die is the smallest 2:1 die whose core holds the macro row with its 4.32 um channels and an east
+column of at least 8 um. The row is 8 x (2 x 16.72 + 4.32) = 302.08 um, so the core must be at least
+310.08 um wide. The core keeps the 2.16 um margin on every side and its height is a whole number of
+0.54 um row pairs. A core of 284 pairs (153.36 um) gives a die 157.68 um tall and 315.36 um wide,
+and a core 311.04 um wide, which holds the row and leaves an east column of 8.96 um. One pair less
+gives a core 152.82 um tall, a die of 314.28 x 157.14 um and a core only 309.96 um wide, 0.12 um
+short of the row and the column, so no smaller 2:1 die exists with these channels.
+
+.. table:: Outline against release 1.2
+
+   ========================  =================  =================
+   Figure                    Release 1.2        Derivative
+   ========================  =================  =================
+   die (um)                  334.80 x 167.40    315.36 x 157.68
+   die area (um2)            56,045             49,726
+   core (um)                 330.48 x 163.08    311.04 x 153.36
+   core area (um2)           53,895             47,701
+   macro row (um)            302.08             302.08
+   east column (um)          28.40              8.96
+   strips together (um)      79.08              69.36
+   utilization at placement  about 56%          about 64%
+   ========================  =================  =================
+
+The die is 49,726 um2, 11.3% less than the 56,045 um2 of release 1.2. Utilization is measured as
+before, standard cells with scan flops, taps and spares plus macros over the core, on the placed scan
+netlist before the clock tree. Release 1.0 placed 7,400 um2 of cells at ``LOOKAHEAD`` 6 (run
+records, LOOKAHEAD trial), the spares add 75 um2, and the denser strips will take some more repair,
+so we count about 7,600 um2. With the 22,940 um2 of macros that gives (7,600 + 22,940) / 47,701 =
+64.0%, which is the settings' target of 0.64. The floorplan check allows two points either way, that
+is about 6,630 to 8,540 um2 of cells. At 64% the 7,600 um2 alone ask for a core 153.39 um tall, so
+on this outline the area and the row give the same die.
+
+The chip floorplan reserves exactly this box for every instance. The level's limits therefore hold
+the die area to 49,720 to 49,732 um2 and the width over height to 1.995 to 2.005, and the floorplan
+check holds the die to the settings. The channel stays 4.32 um, since a narrower one would move every
+pin after the chip has taken the abstract.
+
+Macro row and strips
+~~~~~~~~~~~~~~~~~~~~
+
+The row keeps its eight units of R180, channel and MX in slice order, starting at the core's west
+edge (x = 2.16 um) as in release 1.2. Every slice therefore lies at the same x as before, and the
+north and south pins of a slice stay above and below it. The row ends at x = 304.24 um. Of the 8.96
+um east column the half-channel row halo takes 2.16 um, which leaves 6.80 um of cell rows beside the
+row. The port bands keep their 10.8 um, so beside the row a band takes the whole column. The strips
+share 153.36 - 84 = 69.36 um of core height against 79.08 um in release 1.2. Without the row's halo
+and the queue macros, their rows and those of the column hold about 21,000 um2, so cells cover about
+36% of them, against about 28% in release 1.2.
+
+The row need not stand in the middle. The north strip carries the read registers, the crossbar, the
+stations and the east-bound buses of ports 2 and 3, while the south strip is mostly scheduler, so
+the north strip's track demand sets the row's height. ``compact/settings.tcl`` places the row at::
+
+   row_y = core_margin + 1.08 + (round((core_height - 84) / 2 / 2.16) - row_steps_south) x 2.16
+
+which is the rule of release 1.2 with a number of 2.16 um steps taken off. The origin 1.08 um above
+a 2.16 um step puts the M4 pins of both orientations on M4 tracks. Here (153.36 - 84) / 2 / 2.16 =
+16.06 rounds to 16, so with no step the row stands at 2.16 + 1.08 + 34.56 = 37.80 um and its top at
+121.80 um. The north strip runs from the row's top to the core's top at 155.52 um, the south strip
+from the core's bottom at 2.16 um to the row. The queue macros stand at the west end under the row's
+halo, at floor((row_y - 1.08 - 28) / 2.16) x 2.16.
+
+.. table:: Row height (um)
+
+   ===================  =======  ===========  ===========  =============
+   ``row_steps_south``  row_y    north strip  south strip  queue macros
+   ===================  =======  ===========  ===========  =============
+   0                    37.80    33.72        35.64        8.64
+   1                    35.64    35.88        33.48        6.48
+   2                    33.48    38.04        31.32        4.32
+   release 1.2          42.12    39.12        39.96        12.96
+   ===================  =======  ===========  ===========  =============
+
+The queue macros (28 um tall) fit under the row at every height in the table. The number of steps
+is chosen by the global-route trials of this outline (section Port 3 and the north strip), and the
+run record of those trials gives the outcome. The settings carry 0 until then. Moving the row moves
+no pin, but it moves the spare groups, which are set from the row.
+
+Pin plan
+~~~~~~~~
+
+The pin plan ``compact/pins.tcl`` is written by ``compact/pin_plan.py`` (``make compact-pin-plan``)
+from the pin table of release 1.2's layout, ``grade/pins_1_2.tcl``. Every pin keeps its edge, layer,
+shape and order. The north pins move down with the die's top edge by 167.40 - 157.68 = 9.72 um and
+the east pins move in with the east edge by 334.80 - 315.36 = 19.44 um, so both keep their place
+along the edge. The south pins stay where they are.
+
+On the west and east edges the pins sit on every second track of M4 (0.096 um) and M6 (0.128 um). A
+pin that moves along one of those edges must therefore move by a multiple of 0.384 um, the least
+common multiple of the two, to stay on its track. The whole west edge moves down 26 steps (9.984 um),
+the fewest that keep its top pin (``apb_paddr[0]``, at 165.312 um in release 1.2) 2 um clear of the
+new top corner, at 155.68 um or below. Port 3 moves down 14 steps (5.376 um), which puts its top pin
+at 78.264 um, 0.576 um below the die's middle, so port 3 stays in the lower half of the east edge.
+Port 2 keeps its places (83.712 to 153.144 um), which lie in the upper half and clear of the
+corner. The script rejects a shift that is not a whole number of steps, a change of order and a
+pin in a corner or in the wrong half. The floorplan check holds every placed pin to its layer and box
+in the plan and is seen to fail on ``cons3_error`` moved by 0.096 um
+(``make compact-check-floorplan-fails``).
+
+.. table:: Pins by edge and layer (compact/pins.tcl)
+
+   ======  =====  ==============  ===============================================================
+   Edge    Pins   Layers          Groups and their spans along the edge (um)
+   ======  =====  ==============  ===============================================================
+   West    182    M4 103, M6 79   index stream 9.088 to 17.976, scan 32.128 to 116.128, APB with
+                                  ``pclk`` and ``presetn`` 116.160 to 155.352
+   South   561    M5 336, M7 225  AXI 40.224 to 264.864, ``rst_n`` at 136.224, ``clk`` at 150.272,
+                                  as in release 1.2
+   North   1,032  M5 603, M7 429  port 0 36.096 to 302.136, port 1 39.680 to 300.704, as in
+                                  release 1.2
+   East    1,032  M4 619, M6 413  port 2 83.712 to 153.144, port 3 11.808 to 78.264
+   Total   2,807
+   ======  =====  ==============  ===============================================================
+
+The east edge is the densest. Its 1,032 pins lie on the 153.68 um between the corner keep-outs, one
+every 0.149 um, against 153.68 / 0.096 = 1,600 places on M4 and 153.68 / 0.128 = 1,200 on M6 at
+every second track. Each of ports 2 and 3 puts 516 pins on about 67 to 69 um, one every 0.13 um.
+
+Port 3 and the north strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north strip east of x = 200 um, where the buses of ports 0 to 2 run east, was the most congested
+area of release 1.0. In the channel width trial at the 4.32 um channel, 902 gcell edges stood above
+75% of their real track count (the router's reserve), 847 of them outside the channels and their
+mouths and most of those in that area, while none passed the real count (run records, channel width
+trial). The derivative's north strip is shorter, so this area is its first risk.
+
+At slice 3's west edge (x = 2.16 + 6 x 37.76 = 228.72 um) the east-bound bits of ports 2 and 3 of
+slices 0 to 2 cross a cut through the north strip on M4 and M6, the layers that run east. The cut
+has one M4 track per 0.048 um and one M6 track per 0.064 um of strip height. The settings put no
+strap on M4 or M6. The rails are on M1 and M2, the straps on M5 and the mesh on M8 and M9, so the
+grid reaches M4 and M6 only with its via stacks. The M2 to M5 stacks land on M4 at the rails under
+each M5 strap, and the M5 to M8 stacks land on M6 and M7 under the M8 straps, cut to at most four
+rows. An east-bound wire loses a few tracks at every strap pair it passes, the same share on both
+outlines. The counts below are whole tracks before that share and before the reserve, and the
+global route sees both.
+
+With port 3 placed freely as in release 1.2, about 120 of its crossbar and station registers of
+slices 0 to 2 sit south of the row (run records, crossbar strip trial), so about 768 - 120 = 650
+bits cross the cut. Held in the north strip, port 3 brings all 3 x 128 of its bits to the cut beside
+the 3 x 128 of port 2, 768 in all.
+
+.. table:: Tracks and load at the cut through the north strip
+
+   =====================  ===========  ===================  ============  ============
+   Outline                North strip  M4 + M6 tracks       650 bits      768 bits
+   =====================  ===========  ===================  ============  ============
+   release 1.0            39.12 um     815 + 611 = 1,426    45.6%         53.9%
+   row at 0 steps         33.72 um     702 + 526 = 1,228    52.9%         62.5%
+   row 1 step lower       35.88 um     747 + 560 = 1,307    49.7%         58.8%
+   row 2 steps lower      38.04 um     792 + 594 = 1,386    46.9%         55.4%
+   =====================  ===========  ===================  ============  ============
+
+Taken to first order, an edge that stood at 75% in release 1.0 rises with the load at the cut.
+Held north with the row in the middle, port 3 raises it by 62.5 / 45.6 = 1.37 to 103%, so the 847
+edges would overflow. Two steps lower it rises by 1.21 to 91%. The free placement rises by 1.16 to
+87% with the row in the middle and by 1.03 to 77% two steps lower.
+
+Port 2's output registers beside the row, below the north strip, also have to be reached from their
+stations in the north strip. The column is 8.96 um wide, with 186 M5 and 140 M7 tracks, about 245
+once the reserve is taken and a few less under the M5 straps. If the registers spread evenly over
+the band's height, about 296 of them lie beside the row, more than the column carries, so their
+bits come over the row's east end on M5 and M7 and are counted with port 3's bits there. By the pin
+plan only 77 of port 2's data pins lie below the north strip (y under 121.80 um), and 47 and 22 with
+the row one and two steps lower, so with the registers level with their pins the count is smaller.
+The placed floorplan gives it. Port 3 held north also sends its 512 station outputs down to the
+lower band, and they too come over the row's east end.
+
+Port 3's placement is therefore chosen by global-route trials on this outline, before detailed
+routing, from their congestion maps. The first trial is the free placement of release 1.2
+(``port3_north`` 0), whose second crossing kept over 200 ps of slack. The next holds port 3 north
+with the row one or two steps lower (``row_steps_south`` 1 or 2). Removing the second crossing is
+wanted only where the congestion map allows it, since both earlier attempts failed: the region over
+the north strip in release 1.0 cost 48 ps of setup and 3,200 cells at placement, and port 3 held
+north in the 1300 MHz grade stopped global routing with congestion in the south-east. On this
+outline the port band is wider than the column, so a region that holds port 3 north must cover the
+north strip only. The run record of the trials gives the outcome.
+
+Path classes
+~~~~~~~~~~~~
+
+The clock and every budget are those of release 1.2, which signed off at +55.9 ps of setup and
++1.6 ps of hold at the fast corner. The table takes each class from the signed-off 1.2 layout
+(sign-off's slack, worst path report of release 1.0, which releases 1.1 and 1.2 keep within 0.1 ps)
+and says how the smaller die moves it. No figure of the derivative is measured yet. Its worst path
+report (``make compact-path-report``, with the same classes) gives the measured ones from its first
+sign-off.
+
+.. table:: Path classes in the smaller die
+
+   ===================================  ========  =========================================  =========================================
+   Class                                1.2 (ps)  What the outline changes                   What the layout does
+   ===================================  ========  =========================================  =========================================
+   look-ahead compare and window shift  +55.8     logic-bound (about 25 ps of wire), but     synthesis and repair at 833 ps as in
+                                                  the south strip is 35.64 um or less        1.2, SLVT on the cones that still miss
+                                                  against 39.96 um, so the scheduler packs
+                                                  tighter
+   slot recycle loop                    +59.5     as above                                   as above, the loop stays one cycle
+   event and hit totals                 +66.3     inside the denser scheduler                the scheduler keeps the place that the
+                                                                                             placer gives it, no tighter cluster
+   credit inputs                        +93.1     cross the die and the row to the           the credit counters take the pins
+                                                  delivery logic, 10 to 25 um shorter as     directly, as in 1.2
+                                                  the edges move in
+   one-bit port outputs                 +114.3    unchanged (+77.9 in the flow's timer),     registers at their pins in the port
+                                                  but beside the row the east band has       bands, worked from placement on
+                                                  only 6.80 um of rows
+   512-bit port outputs                 +155      as above                                   output registers in the port bands
+   crossbar and station hops            +234.4    the east-bound station hops shorten by     port 3's placement from the route
+                                                  the 19.44 um that the column loses         trials, hops over the row unbuffered
+   fill station to macro                +262.3    slice-local, row unchanged, the fill       macro clock lead as in 1.2
+                                                  station up to 4.32 um nearer the row
+   macro read to bank read register     +556.6    unchanged                                  macro clock lead as in 1.2
+   AXI input register to fill station   +615.2    slice-local, unchanged                     as in 1.2
+   crossings, ``pclk`` to ``clk``       +327.0    placement only, under the 800 ps bound     as in 1.2
+   reset inputs to synchronizers        +330.1    shorter from the south centre to the       bound 800 ps as in 1.2
+                                                  east and north gates
+   whole design, setup                  +55.9     worst path in the scheduler                as above
+   hold at the fast corner              +1.6      scan hops and scan inputs on a new tree    4 ps in hand (next section)
+   ===================================  ========  =========================================  =========================================
+
+The bus classes keep their slack or gain, since every east-bound hop gets shorter. The classes to
+watch are the scheduler's, the credit inputs and hold. The 1300 MHz grade also showed a class that
+the plan had not listed, the index queue's ``read_sequence`` to ``idx_ready`` (+22.5 ps at 769 ps,
+run records, sign-off of the 1300 MHz grade). Here the queue macros stand 4.32 to 8.64 um lower than
+in release 1.2 and the index pins 9.984 um lower, and the derivative's report lists the class. The
+derivative's bus plan (``doc/bus_plan_compact.rst``, ``make compact-bus-plan``) gives the buses'
+layers and slack from its signed-off run.
+
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every repair keeps 4 ps of hold in hand (``hold_margin`` in ``compact/settings.tcl``), as the 1300
+MHz grade does, because the flow's extraction reads up to 3.9 ps more hold slack than sign-off on
+paths from input ports (hold compare of release 1.0). With 2 ps the grade's first sign-off missed by
+0.87 ps at ``scan_in[0]``. In the grade the larger margin cost about 16 ps of setup.
+
+The layout's constraints (``constraints/kvg_compact_flow.sdc``) count the minimum port delays from
+the register nearest the mean clock arrival at the fast corner, which is how sign-off picks its
+reference at that corner. Sign-off times each corner in a session of its own, while the flow times
+both corners in one session and used to keep one reference for both. In release 2.0 that shared
+reference arrived 5.6 ps later at the fast corner than the fast corner's own, and the flow read the
+hold of the input ports that much higher than sign-off. The maximum port delays keep the shared reference. The
+hold compare against sign-off (``make compact-hold-compare``) runs on every sign-off of the level.
+
+SLVT, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up at most 25% of the cells. Release 1.2 used 4.5% and the 1300 MHz grade 8.1%,
+so the derivative at 1.2 GHz is expected near 1.2's share. The place stage stops if the share passes
+the limit, and the routed floorplan check reads it again.
+
+The power is that of release 1.2, about 145 mW under the workload (144.3 mW in the records of runs 6
+to 10, 145.6 mW on the present sign-off command). Of it, the customer's SRAM estimate is
+16 x 4.5 + 2 x 1.5 = 75 mW. The SRAM figures are estimates, since the macros have typical views only. On the
+smaller die the density rises from 2.60 to 2.93 W/mm2.
+
+The drop limit is 2.5% of 0.7 V, 17.5 mV per rail. Sign-off feeds each rail at the M9 straps under
+the chip's 16 um bumps on a 40 um grid, VDD and VSS alternating, which ``kvg_bump_points`` in
+``flow/lib.tcl`` centres on the die. It takes floor((width - 16) / 40) + 1 columns and
+floor((height - 16) / 40) + 1 rows of bump sites.
+
+.. table:: Bumps per rail
+
+   ===============  ==========  =============  ========  ==================  ==============
+   Die (um)         Sites       First site     VDD, VSS  M9 points VDD, VSS  Per bump      
+   ===============  ==========  =============  ========  ==================  ==============
+   334.80 x 167.40  8 x 4 = 32  27.40, 23.70   16, 16    126, 132            13.0 mA
+   315.36 x 157.68  8 x 4 = 32  17.68, 18.84   16, 16    126, 126            13.0 mA
+   ===============  ==========  =============  ========  ==================  ==============
+
+Both dies get 16 bumps of each rail, so each bump carries 13.0 mA of the 145.6 / 0.7 = 208 mA, and
+on the smaller die the bumps stand closer to its edges. Counted this way the drop stays near
+release 1.2's 7.7 mV (1.1%). Scaled by area instead, one bump per 3,200 um2 gives 15.5 per rail
+against 17.5, and 7.7 x 17.5 / 15.5 = 8.7 mV (1.24%), which we keep as the estimate for the budget.
+The chip's grid may fall off centre, and then the die holds as few as 7 x 3 sites, 10 of one rail,
+which would give about 7.7 x 16 / 10 = 12.3 mV (1.8%), still inside the limit. The M9 points of
+the derivative in the table come from the strap pattern of release 1.2 (VDD at 6k + 0.16 um, VSS at
+6k + 3.16 um), which reproduces the 1.2 list exactly. The supply sources of this outline stand in
+``signoff/kvg_compact_power_sources.toml``, written from the derivative's grid by
+``make compact-power-sources``, and sign-off's analysis with them gives the drop.
+
+Spares
+~~~~~~
+
+The derivative carries the spare plan of release 1.2 (section Spare cells, ``flow/spare_plan.tcl``)
+from the start: 23 groups of 25 spares and two ties, placed in the place stage after timing-driven
+placement and before the clock tree, locked and kept from repair, with their list in
+``build/kvg_compact/spares.tsv``. Their flops stay off the scan chains until a fix wires them.
+
+The group centres are set from the macro row. With the row at 0 steps the south strip gets two rows
+of eight groups at a 40 um pitch from x = 22.16 um, at y = 11.07 and 28.89 um. The north strip's six
+groups close up from 60 um to (311.04 - 1.5 x 20) / 5 = 56.21 um of pitch, from x = 22.16 to
+303.20 um at y = 138.66 um. The east group stands in the column at (308.72, 79.80) um. Every point
+of the south strip, where the control, event, crossing and APB registers are, then has a group
+within 20 + 8.91 = 28.9 um (Manhattan), and every point of the north strip within 28.10 + 16.86 =
+45.0 um. Two steps lower these become 27.8 and 47.1 um, against about 30 and 49.6 um in release
+1.2. Every control, event, crossing and APB register must keep a group within 40 um and every other
+register within 50 um. The routed floorplan check measures both from the placed groups and holds
+their count to 23.
