@@ -31,6 +31,11 @@ set port3_north 0
 # Spare cells
 set spares_at_placement 1
 
+# Port budgets on wires
+# The minimum port delays count from the fast corner's reference register, and
+# the routed stages pick it again on their wires, as sign-off does on its own.
+set port_reference_with_wires 1
+
 # Hold margin of every repair
 # The flow's extraction reads up to 3.9 ps more hold slack than sign-off on
 # paths from input ports, and the 1300 MHz grade's first sign-off missed by

@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Before the ECO
 kvg_extract route
+if {$port_reference_with_wires} {
+  kvg_read_sdc
+  set_propagated_clock [all_clocks]
+  kvg_extract route
+}
 puts "extracted: after detailed route"
 report_worst_slack -max
 report_worst_slack -min

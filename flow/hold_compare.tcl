@@ -42,6 +42,11 @@ set ::clock_tree_built 1
 kvg_open_corners final
 set_propagated_clock [all_clocks]
 kvg_extract hold_compare
+if {$port_reference_with_wires} {
+  kvg_read_sdc
+  set_propagated_clock [all_clocks]
+  kvg_extract hold_compare
+}
 
 set report [open $build_dir/reports/hold_compare.rpt w]
 puts $report "mode\tend\tsign-off (ps)\tflow (ps)\tflow - sign-off (ps)"

@@ -19,6 +19,11 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # It runs without -allow_congestion, so any overflow left stops the flow here.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
+if {$port_reference_with_wires} {
+  kvg_read_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min

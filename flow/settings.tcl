@@ -134,6 +134,12 @@ set setup_margin 0.0
 # paths from input ports. The flow keeps 2 ps in hand, within that difference.
 set hold_margin 2.0
 
+# Port budgets on wires
+# The constraints pick the register that the port budgets count from when they
+# are read. A layout may read them again once the routed stages have wires, so
+# that the pick is made on the same delays that sign-off sees.
+set port_reference_with_wires 0
+
 # Speed grade
 # The 1300 MHz grade sets its own values last, from the file that KVG_GRADE_SETTINGS names.
 if {[info exists ::env(KVG_GRADE_SETTINGS)]} {
