@@ -140,8 +140,12 @@ if {$port3_north} {
   set band_bottom [expr {$core_top - $port_band}]
   odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($north_strip_bottom * $dbu)}] \
     [expr {round($band_left * $dbu)}] [expr {round($band_bottom * $dbu)}]
-  odb::dbBox_create $region [expr {round($row_right * $dbu)}] [expr {round(($core_margin + $port_band) * $dbu)}] \
-    [expr {round($band_left * $dbu)}] [expr {round($north_strip_bottom * $dbu)}]
+  # The column beside the row joins the region only where it is wider than the
+  # port band, since a reversed box would open a sliver of the south strip.
+  if {$band_left > $row_right} {
+    odb::dbBox_create $region [expr {round($row_right * $dbu)}] [expr {round(($core_margin + $port_band) * $dbu)}] \
+      [expr {round($band_left * $dbu)}] [expr {round($north_strip_bottom * $dbu)}]
+  }
   set group [odb::dbGroup_create $region port3_north]
   set held 0
   foreach inst [$block getInsts] {
