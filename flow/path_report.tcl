@@ -273,6 +273,10 @@ set classes {
     {ports {idx_valid idx_data*}}
     {}
     {}}
+  {index_ready "index queue to idx_ready" {setup hold}
+    {cells {control.index_queue.*}}
+    {}
+    {ports {idx_ready}}}
   {reset_input "reset inputs" {setup}
     {ports {rst_n presetn}}
     {}
