@@ -200,4 +200,6 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-save_image -area {-4 -15 340.5 172} -resolution $resolution [file normalize $::env(PICTURE)]
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list -4 -15 [expr {[$die xMax] / double($dbu) + 5.7}] [expr {[$die yMax] / double($dbu) + 4.6}]] -resolution $resolution [file normalize $::env(PICTURE)]

@@ -263,4 +263,6 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-save_image -area {-4 -20 340.5 172} -resolution $resolution [file normalize $::env(PICTURE)]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list -4 -20 [expr {[$die xMax] / double($dbu) + 5.7}] [expr {[$die yMax] / double($dbu) + 4.6}]] -resolution $resolution [file normalize $::env(PICTURE)]
