@@ -182,7 +182,8 @@ if {[info exists ::env(PICTURE_LABEL)]} {
 } else {
   set run [file tail [file normalize $build_dir]]
 }
-add_label -position {336 -11} -anchor "right center" -color white -size 11 "$run final.def"
+set die_right [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_label -position [list [expr {$die_right + 1.2}] -11] -anchor "right center" -color white -size 11 "$run final.def"
 
 # Image
 # Every other wire is drawn in dark grey on its routing layer, without vias, and the supply

@@ -229,7 +229,8 @@ if {[info exists ::env(PICTURE_LABEL)]} {
 } else {
   set run [file tail [file normalize $build_dir]]
 }
-add_label -position [list 336 $y] -anchor "right center" -color white -size 11 "$run place.def"
+set die_right [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+add_label -position [list [expr {$die_right + 1.2}] $y] -anchor "right center" -color white -size 11 "$run place.def"
 
 # Macro names
 foreach inst [$block getInsts] {
