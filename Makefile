@@ -457,7 +457,8 @@ kvg-checks:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 TEST_STEPS := function eco-function fix-function grade-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early \
-    grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early
+    grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early \
+    compact-lock compact-place compact-check-floorplan compact-check-floorplan-fails compact-check-bus-plan compact-scan-shift compact-equiv compact-early
 
 test: $(TEST_STEPS)
 

@@ -146,7 +146,10 @@ compact-bus-plan: $(COMPACT_DIR)/design.json
 compact-handoff: $(COMPACT_DIR)/design.json
 	$(COMPACT_SUBMAKE) gds handoff handoff-check-fails handoff-compare
 
+# The pictures in runs/ are the drawings cut to 32 colors, which keeps them near 100 kB.
 compact-picture: $(COMPACT_DIR)/design.json
-	$(COMPACT_SUBMAKE) picture picture-routed
+	$(COMPACT_SUBMAKE) picture picture-routed PICTURE_DIR=$(COMPACT_DIR)/pictures
+	convert $(COMPACT_DIR)/pictures/kvg_placed_units.png -colors 32 runs/kvg_compact_placed.png
+	convert $(COMPACT_DIR)/pictures/kvg_routed_buses.png -colors 32 runs/kvg_compact_routed.png
 
 endif
