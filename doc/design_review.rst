@@ -9,8 +9,12 @@ the testbench of its fix found E2, which release 1.2 fixes in metal only on spar
 the spare plan leaves weak, and E4 a hazard noticed while E2 was fixed. The plan of the 1300 MHz grade
 (specification, section 1300 MHz grade) was reviewed by moving each path class of the 1.2 layout by
 64 ps (G1 to G5), and then by a reviewer with no part in it, given the requirements, the grade's
-limits and the specification (G6 to G13). G14 and G15 were found while the grade was built. Every
-fix below is part of the specification and the interface specification.
+limits and the specification (G6 to G13). G14 and G15 were found while the grade was built. The
+plan of the compact derivative (specification, section Compact derivative) was checked against the
+released layout's floorplan, channel trial, worst paths and port 3 trial (C1 to C3), and then
+reviewed by a reviewer with no part in it, given the requirements, the derivative's limits and the
+specification (C4 to C9). Every fix below is part of the specification and the interface
+specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
@@ -339,3 +343,80 @@ runs included, are recorded in runs/.
      - high
      - The grade's constraint files stand beside the common file
      - runs (first runs of the 1300 MHz grade): placed slack -44.1 ps without the clock, +37.6 ps with it
+   * - C1
+     - Holding all of port 3 north sends 768 east-bound bits of ports 2 and 3 across the north strip
+       at slice 3's west edge, on 1,229 tracks of M4 and M6 (62%) against about 650 on 1,426 (46%)
+       in release 1.0, so the 847 gcell edges that stood above 75% there would overflow (x 1.37).
+       Port 2's registers beside the row cannot be fed down the 8.96 um column, which has about 245
+       usable M5 and M7 tracks
+     - high
+     - Port 3's placement and the row's height are chosen by global-route trials on the new
+       outline, free placement first, then the row one or two 2.16 um steps lower, with port 2's
+       bits beside the row counted with port 3's
+     - runs (row height and port 3 trials): every placement routed globally without overflow; the
+       row stays at the rule with free placement (203 port 3 registers south, two crossings)
+   * - C2
+     - The outline was locked as "at most 49,750 um2", which allows a smaller die later, while the
+       chip reserves exactly one box. No smaller 2:1 die holds the row with 4.32 um channels and the
+       8 um column (a core of 309.96 um against 310.08 um needed)
+     - medium
+     - The die is 315.36 x 157.68 um, the limits hold its area to 49,720 to 49,732 um2, and the
+       channel stays 4.32 um
+     - sign-off's ``die_area_um2`` and ``die_aspect`` goals on ``kvg-compact``; the floorplan
+       check's ``outline``
+   * - C3
+     - The derivative took the first grade's hold margin of 2 ps, while the flow's extraction reads
+       up to 3.9 ps more hold slack than sign-off on paths from input ports (the 1300 MHz grade's
+       first sign-off missed by 0.87 ps at ``scan_in[0]`` with 2 ps in hand)
+     - medium
+     - Hold is repaired with 4 ps in hand, the minimum port delays count from the fast corner's
+       reference register, and the hold comparison runs on every sign-off of the level
+     - sign-off's hold at FF in both modes on ``kvg-compact``; ``make compact-hold-compare`` in
+       ``make signoff``
+   * - C4
+     - ``north_gate_reset_sync`` counts as a control register. Placed beside the north pins of the
+       port 0 and 1 control bits (x about 161.3 um, 1.2 um under the core top) it lies 26.7 + 15.7 =
+       42.4 um from the nearest north spare group on this die, beyond the 40 um reach
+     - medium
+     - None to the spare plan, which stays that of release 1.2. Where the register lands is the
+       placer's, and the reach is held on every placed and routed layout; the derivative's keeps
+       28.7 um for every control register, and the trial one step lower failed it (43.5 um at a slot
+       tag), which is one reason it was not taken
+     - ``spare_reach`` of ``make compact-check-floorplan`` (CI) and of the routed check in
+       ``make signoff``
+   * - C5
+     - On this die the port band (10.8 um) is wider than the east column (8.96 um), so the region
+       that holds port 3 north got a reversed column box, which opened a 1.84 um sliver of the south
+       strip beside port 3's output band and could pull its stations south again
+     - medium
+     - The column joins the region only where the column is wider than the band
+     - runs (row height and port 3 trials): the region stopped placement for another cause (it
+       closes the north strip to every other cell), and no layout uses it
+   * - C6
+     - The routed stages and the hold comparison read the constraints right after the database,
+       before clocks are propagated and wires estimated or extracted, so the fast corner's reference
+       register, and the shared one, were picked on delays that sign-off never sees
+     - medium
+     - With ``port_reference_with_wires`` (set for the derivative only) the routed stages and the
+       hold comparison read the constraints again once the wires are in. ``write_sdc`` showed that
+       the timer keeps a reference pin for the minimum delays and another for the maximum
+     - ``make compact-hold-compare`` on the signed-off run
+   * - C7
+     - The worst path report had no class for the index queue's ``read_sequence`` to ``idx_ready``,
+       the 1300 MHz grade's worst path, which the plan lists
+     - minor
+     - A class "index queue to idx_ready" is added
+     - ``make compact-path-report``
+   * - C8
+     - The plan put the one-bit port output registers in the port bands, but the bands hold only
+       the data registers and are removed after placement
+     - minor
+     - The plan says that the placer places them, as in release 1.2
+     - the class "one-bit port outputs" of ``make compact-path-report``
+   * - C9
+     - The plan scaled the drop by area (about 15.5 bumps a rail for 17.5), but the 40 um grid
+       centred on the die gives 16 bumps a rail on both dies
+     - minor
+     - The plan keeps 8.7 mV (1.24%) as the budget and counts the bumps of this outline; the supply
+       points are generated for it (``make compact-power-sources``)
+     - sign-off's ``ir`` check on ``kvg-compact``

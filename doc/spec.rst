@@ -1019,7 +1019,15 @@ wanted only where the congestion map allows it, since both earlier attempts fail
 the north strip in release 1.0 cost 48 ps of setup and 3,200 cells at placement, and port 3 held
 north in the 1300 MHz grade stopped global routing with congestion in the south-east. On this
 outline the port band is wider than the column, so a region that holds port 3 north must cover the
-north strip only. The run record of the trials gives the outcome.
+north strip only.
+
+The trials (run records, row height and port 3 trials) kept the row at the rule and the free
+placement. Every placement routed globally without overflow. One and two steps lower the placer
+kept all of port 3 north without a region, but the scheduler lost 28 ps of slack at global route one
+step lower, and two steps lower took 22% of the cells to SLVT. The routed layout one step lower
+also put a slot tag register 43.5 um from its nearest spare group. A region that holds port 3 north
+closes the north strip to every other cell, and placement stopped. So port 3 crosses the row twice,
+with 203 of its 1,024 crossbar and station registers south of the row.
 
 Path classes
 ~~~~~~~~~~~~
@@ -1046,9 +1054,9 @@ sign-off.
    credit inputs                        +93.1     cross the die and the row to the           the credit counters take the pins
                                                   delivery logic, 10 to 25 um shorter as     directly, as in 1.2
                                                   the edges move in
-   one-bit port outputs                 +114.3    unchanged (+77.9 in the flow's timer),     registers at their pins in the port
-                                                  but beside the row the east band has       bands, worked from placement on
-                                                  only 6.80 um of rows
+   one-bit port outputs                 +114.3    unchanged (+77.9 in the flow's timer),     left to the placer as in 1.2, since the
+                                                  but beside the row the east band has       bands hold only the data registers;
+                                                  only 6.80 um of rows                       worked from placement on
    512-bit port outputs                 +155      as above                                   output registers in the port bands
    crossbar and station hops            +234.4    the east-bound station hops shorten by     port 3's placement from the route
                                                   the 19.44 um that the column loses         trials, hops over the row unbuffered
