@@ -426,3 +426,49 @@ grade at 80 MHz, and the workload keeps one tile every 64 cycles up to 955 cycle
 record grade_1300_time_limits). The input hold bounds of the section Input hold are those
 measured on release 1.2 and were not measured again on the grade; the grade's sign-off meets hold
 with the same port model (a ``BUFx4_ASAP7_75t_L`` at each input).
+
+Compact derivative
+------------------
+
+Release 3.0 is a compact derivative of the block for chips that reserve a smaller slot for each
+instance. It has the function, registers, clocks, port budgets and testbench figures of release 1.2
+in a die of 315.36 x 157.68 um (49,726 um2, 11.3% less than 56,045 um2). It is a new hand-off with
+its own abstract, so a chip floorplan that takes it must be built from its LEF
+(``build/kvg_compact/handoff/kvg.lef``, written by ``make compact-handoff`` with the other views under
+the same names as those of release 1.2). Its bus plan is a document of its own (Bus plan of the
+compact derivative).
+
+Every pin keeps the edge, layer, shape and order that it has in release 1.2. The macro row and the
+slices stand at the same x as before, so the north and south pins keep their x, and the north pins
+move down with the top edge. On the east and west edges the pins keep their spacing and move along
+the edge by whole 0.384 um steps, so that every pin stays on every second M4 or M6 track:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pins
+     - Release 1.2 (um)
+     - Compact derivative (um)
+   * - north edge (ports 0 and 1)
+     - y = 167.40, x as in release 1.2
+     - y = 157.68, x unchanged
+   * - south edge (AXI, ``clk``, ``rst_n``)
+     - y = 0
+     - unchanged
+   * - east edge, port 2
+     - x = 334.80, y 83.71 to 153.14
+     - x = 315.36, y unchanged
+   * - east edge, port 3
+     - x = 334.80, y 17.18 to 83.64
+     - x = 315.36, y 11.81 to 78.26 (5.376 um lower)
+   * - west edge (index stream, scan, APB, ``pclk``, ``presetn``)
+     - y 19.07 to 165.34
+     - y 9.09 to 155.35 (9.984 um lower)
+
+The table of every pin is ``compact/pins.tcl``, written by ``make compact-pin-plan`` from the pin
+table of release 1.2, and the floorplan check holds the placed and routed derivative to it. The
+supply pins are the M9 straps under the chip's 16 um bumps on the 40 um grid centred on this die,
+16 bumps a rail as on the die of release 1.2 (``signoff/kvg_compact_power_sources.toml``). The
+constraint files are ``constraints/kvg_compact_func.sdc`` and ``kvg_compact_shift.sdc``, which take
+those of release 1.2 unchanged.
