@@ -323,3 +323,43 @@ run.
      - 0
      - 7,905 (grade)
      - 49,191 (grade)
+   * - Compact, row at the rule, free placement (``compact_outline_trials.rst``)
+     - 8701f38
+     - global route; through the flow, +42.8 and +4.06 in the flow's extraction
+     - +24.1
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 7,604
+     - 48,751
+   * - Compact, row 1 step lower (``compact_outline_trials.rst``)
+     - 8701f38, ``row_steps_south`` 1
+     - routed (flow); spare reach 43.5 um failed
+     - -4.1 (global route), +33.2 (flow)
+     - 0
+     - +4.02 (flow)
+     - 0
+     - 0
+     - 7,598
+     - 48,844
+   * - Compact, row 2 steps lower (``compact_outline_trials.rst``)
+     - 8701f38, ``row_steps_south`` 2
+     - global route (SLVT 22.3% at placement)
+     - +15.6
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 7,980
+     - 53,718
+   * - Compact, port 3 held north, row 1 and 2 steps lower (``compact_outline_trials.rst``)
+     - 8701f38, ``port3_north`` 1
+     - global placement stopped (the region closes the north strip)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
