@@ -113,7 +113,7 @@ compact-signoff-run: $(COMPACT_DIR)/design.json
 	$(COMPACT_SUBMAKE) gds
 	signoff run $(COMPACT_CONFIG) -D build_dir=$(COMPACT_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT)/kvg | tee $(COMPACT_DIR)/logs/signoff.log
 
-compact-checks: compact-scan-shift compact-reset-x compact-reset-x-netlist compact-check-routed compact-hold-compare compact-path-report compact-bus-plan-routed
+compact-checks: compact-check-floorplan compact-scan-shift compact-reset-x compact-reset-x-netlist compact-check-routed compact-hold-compare compact-path-report compact-bus-plan-routed
 
 compact-reset-x: $(COMPACT_DIR)/design.json
 	@mkdir -p $(COMPACT_DIR)/simchk
