@@ -371,8 +371,8 @@ runs included, are recorded in runs/.
      - medium
      - Hold is repaired with 4 ps in hand, the minimum port delays count from the fast corner's
        reference register, and the hold comparison runs on every sign-off of the level
-     - sign-off's hold at FF in both modes on ``kvg-compact``; ``make compact-hold-compare`` in
-       ``make signoff``
+     - sign-off's hold at FF in both modes on ``kvg-compact`` (run 13, +0.73 ps at a scan hop, where
+       the flow read +5.4 ps); ``make compact-hold-compare`` in ``make signoff``
    * - C4
      - ``north_gate_reset_sync`` counts as a control register. Placed beside the north pins of the
        port 0 and 1 control bits (x about 161.3 um, 1.2 um under the core top) it lies 26.7 + 15.7 =
@@ -400,7 +400,9 @@ runs included, are recorded in runs/.
      - With ``port_reference_with_wires`` (set for the derivative only) the routed stages and the
        hold comparison read the constraints again once the wires are in. ``write_sdc`` showed that
        the timer keeps a reference pin for the minimum delays and another for the maximum
-     - ``make compact-hold-compare`` on the signed-off run
+     - run 13 (run records, sign-off of the compact derivative): at the input ports the flow now
+       reads 0.3 to 2.4 ps less hold slack than sign-off, where the 1300 MHz grade's flow read
+       5.6 ps more; ``make compact-hold-compare`` in ``make signoff``
    * - C7
      - The worst path report had no class for the index queue's ``read_sequence`` to ``idx_ready``,
        the 1300 MHz grade's worst path, which the plan lists
@@ -419,4 +421,5 @@ runs included, are recorded in runs/.
      - minor
      - The plan keeps 8.7 mV (1.24%) as the budget and counts the bumps of this outline; the supply
        points are generated for it (``make compact-power-sources``)
-     - sign-off's ``ir`` check on ``kvg-compact``
+     - sign-off's ``ir`` check on ``kvg-compact`` (run 13: 10.2 mV, 1.45%, above the 8.7 mV of the
+       plan, with its peak in the east column)

@@ -363,3 +363,13 @@ run.
      - n/a
      - n/a
      - n/a
+   * - Run 13, compact derivative recorded (``compact_signoff.rst``)
+     - 1ca60ad
+     - SIGNOFF PASS kvg-compact
+     - +57.6
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 7,942
+     - 49,182

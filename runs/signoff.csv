@@ -45,6 +45,29 @@ kvg-1300,setup_slack_ns,0.022477
 kvg-1300,synth_cells,42314
 kvg-1300,timed_endpoints,56282
 kvg-1300,wire_length_um,744267
+kvg-compact,bench_cycles,13643
+kvg-compact,bench_port0_latency_cycles,6
+kvg-compact,bench_port1_latency_cycles,6
+kvg-compact,bench_port2_latency_cycles,6
+kvg-compact,bench_port3_latency_cycles,6
+kvg-compact,bench_port_rate_beats_per_cycle,1
+kvg-compact,bench_slot_recycle_cycles,1
+kvg-compact,bench_tile_interval_cycles,64
+kvg-compact,cell_area_um2,7941.64
+kvg-compact,core_area_um2,47701.1
+kvg-compact,die_area_um2,49726
+kvg-compact,die_aspect,2
+kvg-compact,excepted_endpoints,584
+kvg-compact,exceptions,8
+kvg-compact,hold_slack_ns,0.000732
+kvg-compact,max_delays_ns,0.8
+kvg-compact,period_ns,0.8333
+kvg-compact,port_latency_spread_cycles,0
+kvg-compact,power_mw,147.763
+kvg-compact,setup_slack_ns,0.057564
+kvg-compact,synth_cells,41299
+kvg-compact,timed_endpoints,56282
+kvg-compact,wire_length_um,774090
 kvg-eco,bench_cycles,13643
 kvg-eco,bench_port0_latency_cycles,6
 kvg-eco,bench_port1_latency_cycles,6
