@@ -456,11 +456,46 @@ kvg-checks:
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-TEST_STEPS := function eco-function fix-function grade-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early \
-    grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-pins-placed grade-pins-fails grade-scan-shift grade-equiv grade-early \
-    compact-lock compact-place compact-check-floorplan compact-check-floorplan-fails compact-check-bus-plan compact-scan-shift compact-equiv compact-early
+# The steps run in three lanes side by side, one for release 1.2 and its ECOs and one for each
+# derivative, since their layouts share nothing, each step after the one before it in its lane. The
+# pin comparison reads the layouts of two lanes, so it runs after them. Each lane writes its output
+# to build/test_LANE.log, which the test command prints.
+TEST_LANES := main grade compact
+TEST_STEPS_main := function eco-function fix-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan \
+    check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
+TEST_STEPS_grade := grade-function grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-scan-shift grade-equiv grade-early
+TEST_STEPS_compact := compact-lock compact-place compact-check-floorplan compact-check-floorplan-fails compact-check-bus-plan compact-scan-shift \
+    compact-equiv compact-early
+TEST_STEPS_after := grade-pins-placed grade-pins-fails
+TEST_STEPS := $(foreach lane,$(TEST_LANES) after,$(TEST_STEPS_$(lane)))
 
-test: $(TEST_STEPS)
+# $(call test_lane,LANE) runs the lane's steps one by one and stops at the first that fails.
+define test_lane
+for step in $(TEST_STEPS_$(1)); do \
+    echo "=== make $$step"; started=$$SECONDS; \
+    if $(MAKE) --no-print-directory $$step; then echo "=== make $$step passed in $$((SECONDS - started)) s"; \
+    else echo "=== make $$step failed"; exit 1; fi; \
+done
+endef
+
+.PHONY: test-lane-main test-lane-grade test-lane-compact test-lane-after
+
+test:
+	@mkdir -p build
+	@started=$$SECONDS; pids=""; \
+	for lane in $(TEST_LANES); do \
+	    $(MAKE) --no-print-directory test-lane-$$lane > build/test_$$lane.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; failed=""; set -- $(TEST_LANES); \
+	for pid in $$pids; do wait $$pid || { status=1; failed="$$failed $$1"; }; shift; done; \
+	for lane in $(TEST_LANES); do grep -h '^=== make' build/test_$$lane.log; done; \
+	for lane in $$failed; do echo "=== lane $$lane failed; the end of build/test_$$lane.log:"; tail -40 build/test_$$lane.log; done; \
+	echo "=== lanes took $$((SECONDS - started)) s"; \
+	test $$status -eq 0
+	@$(call test_lane,after)
+
+test-lane-%:
+	@$(call test_lane,$*)
 
 model:
 	$(MAKE) -C model
