@@ -478,7 +478,7 @@ for step in $(TEST_STEPS_$(1)); do \
 done
 endef
 
-.PHONY: test-lane-main test-lane-grade test-lane-compact test-lane-after
+.PHONY: $(addprefix test-lane-,$(TEST_LANES))
 
 test:
 	@mkdir -p build
@@ -494,8 +494,8 @@ test:
 	test $$status -eq 0
 	@$(call test_lane,after)
 
-test-lane-%:
-	@$(call test_lane,$*)
+$(addprefix test-lane-,$(TEST_LANES)):
+	@$(call test_lane,$(patsubst test-lane-%,%,$@))
 
 model:
 	$(MAKE) -C model
