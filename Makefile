@@ -427,12 +427,16 @@ signoff:
 	$(MAKE) grade-pins
 
 # The grade and the compact derivative sign off one after the other, beside
-# the chain, since a fourth sign-off at once would run out of memory.
+# the chain, since a fourth sign-off at once would run out of memory. The
+# derivative's layout is built while the grade signs off.
 .PHONY: derivative-signoff
 
 derivative-signoff:
-	grade=0; $(MAKE) grade-signoff > $(GRADE_DIR)/logs/make_grade_signoff.log 2>&1 || grade=$$?; \
-	    compact=0; $(MAKE) compact-signoff > $(COMPACT_DIR)/logs/make_compact_signoff.log 2>&1 || compact=$$?; \
+	@mkdir -p $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
+	$(MAKE) compact-gds > $(COMPACT_DIR)/logs/make_compact_gds.log 2>&1 & build_job=$$!; \
+	    grade=0; $(MAKE) grade-signoff > $(GRADE_DIR)/logs/make_grade_signoff.log 2>&1 || grade=$$?; \
+	    compact=0; wait $$build_job || compact=$$?; \
+	    test $$compact -ne 0 || $(MAKE) compact-signoff > $(COMPACT_DIR)/logs/make_compact_signoff.log 2>&1 || compact=$$?; \
 	    echo "1300 MHz grade: exit $$grade, compact derivative: exit $$compact"; \
 	    test $$grade -eq 0 && test $$compact -eq 0
 
