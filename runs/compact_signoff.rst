@@ -48,6 +48,41 @@ The drop is higher than the plan's 8.7 mV. Its peak stands at (307.0, 107.2) um,
 beside the row, where the port 2 registers and their clock leaf sit farthest from the bumps of the
 die's last column. It stays at 58% of the 2.5% limit.
 
+Path classes
+------------
+
+Sign-off's setup slack at SS in function mode, class by class (``make compact-path-report``; the
+1.2 column is the worst path report of release 1.0, which release 1.2 keeps, and the slot recycle
+and ``pclk`` crossing rows take the flow's timer on sign-off's parasitics, since sign-off's own
+worst path of those classes starts elsewhere):
+
+=====================================  ========  ============
+Class                                  1.2       run 13
+=====================================  ========  ============
+look-ahead compare and window shift    +55.8     +59.9
+slot recycle loop                      +59.5     +64.8
+event and hit totals                   +66.3     +70.4
+credit inputs                          +93.1     +57.6
+one-bit port outputs                   +114.3    +131.3
+port output register to pin            +114.3    +131.3
+crossbar and stations                  +234.4    +211.3
+fill station to macro                  +262.3    +263.3
+macro read to bank read register       +556.6    +549.6
+AXI input register to fill station     +615.2    +597.6
+AXI control inputs                     none      +129.5
+index stream inputs                    none      +104.9
+index queue to ``idx_ready``           none      +261.9
+reset inputs                           +330.1    +163.6
+crossings, ``pclk`` to ``clk``         +327.0    +319.9
+crossings, ``clk`` to ``pclk``         +652.5    +649.5
+whole design                           +55.8     +57.6
+=====================================  ========  ============
+
+Only the credit inputs lost much, 35.5 ps, and they are now the worst class: the credit counters of
+the delivery logic sit in the south strip at x = 208 to 247 um, while ``cons2_credit`` enters on
+the east edge at y = 83.7 um, beside the row, some 140 um of wire away. The reset inputs lost 166 ps but keep 164 ps under their bound. The station
+hops did not gain as the plan expected, because port 3's second crossing stays.
+
 Hold
 ----
 
