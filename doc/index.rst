@@ -5,8 +5,8 @@ Isthmus-KVG is the block-sparse key/value tile gather unit of a long-context inf
 It reads the tile indices that the attention mask keeps, fetches each 4 KB tile once from its HBM3E
 channel over AXI4, holds up to 16 tiles in SRAM and multicasts them to four query-tile matrix arrays
 under credit control. The chip carries 32 instances. One instance is implemented flat in ASAP7 at
-1.2 GHz, with about 50,000 cells and 18 SRAM macros, and again as a 1300 MHz grade in the same die
-and pins.
+1.2 GHz, with about 50,000 cells and 18 SRAM macros, again as a 1300 MHz grade in the same die
+and pins, and again at 1.2 GHz as a compact derivative in a die 11.3% smaller.
 
 - `Specification <spec.rst>`_: function, memories, floorplan, clocking, power, timing and size.
 - `Interface specification <interface.rst>`_: ports, registers, cycle offsets and resets, as the
@@ -17,3 +17,6 @@ and pins.
   and the port latency.
 - `Bus plan of the 1300 MHz grade <bus_plan_1300.rst>`_: the same buses with the grade's layers and
   slack.
+- `Bus plan of the compact derivative <bus_plan_compact.rst>`_: the same buses with the
+  derivative's layers and slack.
+- `Status <status.rst>`_: what is signed off and what is open for each layout.
