@@ -105,7 +105,11 @@ the flow had read 5.6 ps more than sign-off at ``scan_in[9]``. The flow picks
 both at the mean of their own extraction. The largest gap has moved to register paths, a scan hop
 into port 3's stations and the fill stations of slice 2, where the flow's extraction reads up to
 4.7 ps more than sign-off's, more than the 3.9 ps that the 4 ps margin was sized for, so this layout
-holds with 0.7 ps. The cause of that gap was not traced further. With sign-off's own parasitics the flow's
+holds with 0.7 ps. At the worst end the launch clock and the data agree within 1.5 ps, and the gap
+is in the capture clock, which sign-off has at 216.0 ps and the flow at 211.4 ps. That register is
+clocked through port 3's station clock gate of slice 0, whose subtree reaches registers on both
+sides of the row (6 of that slice's station registers lie south of it), so its wires are long and
+the two extractions part on them. The fill stations' gap was not traced. With sign-off's own parasitics the flow's
 timer and constraints agree within 0.1 ps (path report, whole design +0.8 against +0.7 ps), so the
 gap lies in the extraction. A next layout of the derivative should repair hold with 5 ps in
 hand.
