@@ -427,15 +427,15 @@ signoff:
 	$(MAKE) grade-pins
 
 # The grade and the compact derivative sign off one after the other, beside
-# the chain, since a fourth sign-off at once would run out of memory. The
-# derivative's layout is built while the grade signs off.
+# the chain, since three sign-offs at once leave about 2 GB of memory free and
+# a fourth, or a layout session beside three, runs out. The derivative's layout
+# is built first, while the chain builds its own.
 .PHONY: derivative-signoff
 
 derivative-signoff:
 	@mkdir -p $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
-	$(MAKE) compact-gds > $(COMPACT_DIR)/logs/make_compact_gds.log 2>&1 & build_job=$$!; \
+	compact=0; $(MAKE) compact-gds > $(COMPACT_DIR)/logs/make_compact_gds.log 2>&1 || compact=$$?; \
 	    grade=0; $(MAKE) grade-signoff > $(GRADE_DIR)/logs/make_grade_signoff.log 2>&1 || grade=$$?; \
-	    compact=0; wait $$build_job || compact=$$?; \
 	    test $$compact -ne 0 || $(MAKE) compact-signoff > $(COMPACT_DIR)/logs/make_compact_signoff.log 2>&1 || compact=$$?; \
 	    echo "1300 MHz grade: exit $$grade, compact derivative: exit $$compact"; \
 	    test $$grade -eq 0 && test $$compact -eq 0
