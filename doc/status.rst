@@ -120,8 +120,12 @@ to C9), and the outline trials in the run records (row height and port 3 trials)
 
 Open for the derivative, none of them a sign-off item:
 
-- Release 3.0 needs a release run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone,
-  which signs off all six layouts. It has not been run.
+- Release 3.0 needs a release run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+  that signs off all six layouts. The first attempt, on 5ebf552, rebuilt all six final DEFs byte for
+  byte and gave SIGNOFF PASS kvg-compact at the release bars (29 passed, record 25 of 25) with every
+  own check of the derivative passing, but the machine ran out of memory with three sign-offs at
+  once and killed release 1.0's, so the chain stopped (run records, first release run attempt of
+  release 3.0).
 - Hold at FF holds with 0.73 ps. The flow's extraction read up to 4.7 ps more hold slack than
   sign-off's on register paths (a scan hop into port 3's stations, the fill stations of slice 2),
   more than the 4 ps margin was sized for. A next layout should repair with 5 ps in hand.

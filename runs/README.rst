@@ -373,3 +373,14 @@ run.
      - 0
      - 7,942
      - 49,182
+   * - First release run attempt of release 3.0 (``release_3_0_attempt.rst``)
+     - 5ebf552
+     - SIGNOFF PASS kvg-compact, kvg-1300 and kvg-eco at the release bars; kvg killed (out of
+       memory), spare and fix not run
+     - +57.6 (compact)
+     - 0
+     - +0.7 (compact)
+     - 0
+     - 0
+     - 7,942 (compact)
+     - 49,182 (compact)

@@ -27,7 +27,7 @@ Clones carry no tags, so each release is named by its commit.
 | 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | ERROR_INDEX names the first fault of a group; Liberty views ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 545eee2 | `build/kvg_spare` and `build/kvg_fix`, spare cells and a metal-only fix on 1.1 | 23 spare groups; a short `rst_n` loses no error report ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 2.0 | ceac056 | `build/kvg_1300`, the RTL of 1.2 again at 769.2 ps, same die and pins | the 1300 MHz grade `kvg-1300` ([runs/release_2_0.rst](runs/release_2_0.rst)) |
-| 3.0 | not yet released | `build/kvg_compact`, the RTL of 1.2 again at 833.3 ps in a 315.36 x 157.68 um die | the compact derivative `kvg-compact`; its release run is still to come |
+| 3.0 | not yet released | `build/kvg_compact`, the RTL of 1.2 again at 833.3 ps in a 315.36 x 157.68 um die | the compact derivative `kvg-compact`; the first release run ran out of memory ([runs/release_3_0_attempt.rst](runs/release_3_0_attempt.rst)) |
 
 ## Targets and results
 
@@ -73,8 +73,10 @@ the specification's estimate of SRAM power, so they are estimates.
   budgets' reference register, which the compact derivative's flow now picks as sign-off does.
 - **Compact derivative** is signed off in the working folder: run 13 gave SIGNOFF PASS
   `kvg-compact` with `--record`, our own checks pass on it, and the released layouts rebuild byte
-  for byte with its scripts ([runs/compact_signoff.rst](runs/compact_signoff.rst)). Open: release
-  3.0 still needs its release run on a clean clone; hold holds with 0.73 ps, since the flow's
+  for byte with its scripts ([runs/compact_signoff.rst](runs/compact_signoff.rst)). A first release
+  run on a clean clone gave SIGNOFF PASS `kvg-compact` at the release bars, but ran out of memory
+  with three sign-offs at once and stopped the chain. Open: release 3.0 still needs a whole release
+  run; hold holds with 0.73 ps, since the flow's
   extraction read up to 4.7 ps above sign-off on two register paths; port 3 still crosses the row
   twice ([runs/compact_outline_trials.rst](runs/compact_outline_trials.rst)); the drop of 10.2 mV is
   above the plan's 8.7 mV.
@@ -85,7 +87,8 @@ the specification's estimate of SRAM power, so they are estimates.
 design, bench, coverage and mutant checks, our own reset, scan, floorplan and bus plan checks with
 their failing cases, the flow through placement with equivalence and the early sign-off, for
 release 1.2, the 1300 MHz grade and the compact derivative. The 33 steps took 12.5 minutes on a clean clone of 0f2aa1e with an empty `HOME`, the three
-lanes side by side in 741 s and the pin comparison after them.
+lanes side by side in 741 s and the pin comparison after them, and 11.5 minutes on d3273e2 beside a
+sign-off.
 
 `make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds` and
 `make compact-gds` build the six layouts into `build/`, each stage rerun only when the content of
