@@ -395,60 +395,35 @@ function:
 # SIGNOFF_FLAGS passes --release or --record to the command.
 SIGNOFF_FLAGS :=
 
-# The 1300 MHz grade (grade/grade.mk) and the compact derivative
-# (compact/compact.mk) need nothing of the release 1.2 chain but its RTL
-# patches, so their layouts and sign-offs run beside the chain, each with its
-# output in its own log. The chain builds its four layouts first: release
-# 1.0, its ECO (release 1.1, eco/eco.mk), the spare database and the metal-only
-# fix (release 1.2). Their sign-offs then run two at a time, each with its
-# output in its own log, and our own checks of the four follow one by one. The
+# make signoff builds the six layouts, then signs each off and runs our own
+# checks on it. The release 1.2 chain (release 1.0, its ECO release 1.1 in
+# eco/eco.mk, the spare database and the metal-only fix) builds beside the
+# compact derivative (compact/compact.mk) and the 1300 MHz grade
+# (grade/grade.mk), which need nothing of the chain but its RTL patches. The
 # bus plan's table is that of the release-1.2 layout, so its routed check runs
 # on the layouts that share it. Last, the grade's abstract is compared with
 # that of release 1.2.
-.PHONY: chain-signoff kvg-signoff-run kvg-checks
+#
+# One sign-off takes about 18 GB in its first ten minutes and about 10 GB for
+# the hour after. Three started together ran this 47 GB machine out of memory,
+# so the queue runs at most three, starts them 12 minutes apart and starts one
+# only with 24 GB available. Each job writes build/logs/queue_GOAL.log.
+SIGNOFF_QUEUE := kvg-signoff-run+kvg-checks eco-signoff-run+eco-checks compact-signoff-run+compact-checks \
+    spare-signoff-run+spare-checks fix-signoff-run+fix-checks grade-signoff
+SIGNOFF_QUEUE_OPTIONS := --most 3 --stagger 720 --free-gb 24
 
-# $(call side_by_side,FIRST,SECOND) runs two make targets at once and fails if either fails.
-define side_by_side
-$(MAKE) $(1) > $(LOG_DIR)/make_$(1).log 2>&1 & first=$$!; \
-    status=0; $(MAKE) $(2) > $(LOG_DIR)/make_$(2).log 2>&1 || status=$$?; \
-    wait $$first || status=$$?; \
-    grep -h -E '^(PASS|FAIL|SIGNOFF)' $(LOG_DIR)/make_$(1).log $(LOG_DIR)/make_$(2).log || true; \
-    test $$status -eq 0
-endef
+.PHONY: signoff-layouts kvg-signoff-run kvg-checks
 
-signoff:
-	@mkdir -p $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
-	$(MAKE) derivative-signoff & derivative_job=$$!; \
-	    chain=0; $(MAKE) chain-signoff || chain=$$?; \
-	    derivatives=0; wait $$derivative_job || derivatives=$$?; \
-	    grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed)' $(GRADE_DIR)/logs/make_grade_signoff.log $(COMPACT_DIR)/logs/make_compact_signoff.log || true; \
-	    echo "release 1.2 chain: exit $$chain, 1300 MHz grade and compact derivative: exit $$derivatives"; \
-	    test $$chain -eq 0 && test $$derivatives -eq 0
+signoff: signoff-layouts
+	python3 flow/run_queue.py --make '$(MAKE)' $(SIGNOFF_QUEUE_OPTIONS) --log-dir $(LOG_DIR) $(subst +, ,$(foreach job,$(SIGNOFF_QUEUE),'$(job)'))
 	$(MAKE) grade-pins
 
-# The grade and the compact derivative sign off one after the other, beside
-# the chain, since three sign-offs at once leave about 2 GB of memory free and
-# a fourth, or a layout session beside three, runs out. The derivative's layout
-# is built first, while the chain builds its own.
-.PHONY: derivative-signoff
-
-derivative-signoff:
-	@mkdir -p $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
-	compact=0; $(MAKE) compact-gds > $(COMPACT_DIR)/logs/make_compact_gds.log 2>&1 || compact=$$?; \
-	    grade=0; $(MAKE) grade-signoff > $(GRADE_DIR)/logs/make_grade_signoff.log 2>&1 || grade=$$?; \
-	    test $$compact -ne 0 || $(MAKE) compact-signoff > $(COMPACT_DIR)/logs/make_compact_signoff.log 2>&1 || compact=$$?; \
-	    echo "1300 MHz grade: exit $$grade, compact derivative: exit $$compact"; \
-	    test $$grade -eq 0 && test $$compact -eq 0
-
-chain-signoff:
-	$(MAKE) gds eco-gds eco-synth spare-gds fix-gds fix-synth
-	@mkdir -p $(LOG_DIR)
-	$(call side_by_side,kvg-signoff-run,eco-signoff-run)
-	$(call side_by_side,spare-signoff-run,fix-signoff-run)
-	$(MAKE) kvg-checks
-	$(MAKE) eco-checks
-	$(MAKE) spare-checks
-	$(MAKE) fix-checks
+signoff-layouts:
+	@mkdir -p $(LOG_DIR) $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
+	$(MAKE) compact-gds grade-gds > $(LOG_DIR)/make_derivative_layouts.log 2>&1 & derivatives=$$!; \
+	    status=0; $(MAKE) gds eco-gds eco-synth spare-gds fix-gds fix-synth || status=$$?; \
+	    wait $$derivatives || status=$$?; \
+	    test $$status -eq 0
 
 kvg-signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kvg | tee $(LOG_DIR)/signoff.log
