@@ -301,8 +301,8 @@ runs included, are recorded in runs/.
      - ``make signoff`` signed off only the four layouts of the release 1.2 chain, so a clean run
        could pass while the grade fails
      - medium
-     - ``make signoff`` runs the grade's sign-off and checks beside the chain, and the pin comparison
-       of the two abstracts after both
+     - ``make signoff`` runs the grade's sign-off and checks with the chain's, and the pin
+       comparison of the two abstracts after all of them
      - the release run of release 2.0: SIGNOFF PASS for all five layouts and every check passed
        but the spare database's listed bus miss, in 161 minutes (run record release_2_0)
    * - G11

@@ -92,9 +92,9 @@ sign-off.
 
 `make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds` and
 `make compact-gds` build the six layouts into `build/`, each stage rerun only when the content of
-its inputs changes. `make signoff` builds them all and signs them off, the release 1.2 chain two at
-a time and the grade and then the compact derivative beside it, followed by our own checks on each
-(`SIGNOFF_FLAGS` passes `--release` or `--record`). `make fix-handoff`, `make grade-handoff` and
+its inputs changes. `make signoff` builds them all, then signs each off and runs our own checks on
+it (`SIGNOFF_FLAGS` passes `--release` or `--record`). A sign-off needs about 18 GB in its first
+minutes, so a queue runs at most three at once, twelve minutes apart, each only with 24 GB free. `make fix-handoff`, `make grade-handoff` and
 `make compact-handoff` write and read back the hand-off views (GDS, netlist, LEF, SPEF, Liberty by
 mode and corner, SDC by mode) and compare each Liberty view with the block. `make model` runs the
 Murphi models (outside CI).
