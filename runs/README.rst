@@ -384,3 +384,13 @@ run.
      - 0
      - 7,942 (compact)
      - 49,182 (compact)
+   * - Release run of release 3.0 (``release_3_0.rst``)
+     - 8b3230d
+     - SIGNOFF PASS at the release bars, all six levels, in 154 minutes
+     - +57.6 (compact), +22.5 (grade), +55.9 (fix)
+     - 0
+     - +0.7, +1.7, +1.6
+     - 0
+     - 0
+     - 7,942 (compact)
+     - 49,182 (compact)
