@@ -12,8 +12,8 @@ Release 1.2 is signed off: its release run on a clean clone of 545eee2 gave SIGN
 PASS at the release bars for all four layouts of the chain (kvg 29 passed, kvg-eco, kvg-spare and
 kvg-fix 30 each, record checks among them), with every final DEF byte for byte as before
 (runs/release_1_2.rst, which also tells how the fix's part was run a second
-time in that clone). The release run of release 2.0 signed the four off again in one make call,
-with the same verdicts and final DEFs (runs/release_2_0.rst). Run 9, the
+time in that clone). The release runs of releases 2.0 and 3.0 signed the four off again in one make call
+each, with the same verdicts and final DEFs (runs/release_2_0.rst, runs/release_3_0.rst). Run 9, the
 recorded sign-off of the spare database, and run 10, the recorded sign-off of the fix, gave SIGNOFF
 PASS (29 passed each; frozen, equivalence and the RTL check among them). The fix's [frozen] table
 keeps the base layers of the spare database, so sign-off saw no cell added, removed, resized or
@@ -69,7 +69,8 @@ only through eco/rtl.patch and eco/rtl_1_2.patch. The outline is that of RTL fre
 The grade is signed off and released as release 2.0. Its release run on a clean
 clone of ceac056 gave SIGNOFF PASS kvg-1300 at the release bars (29 passed, the record check among
 them) beside SIGNOFF PASS for the four layouts of the release 1.2 chain, in 161 minutes, with every
-final DEF byte for byte as before (runs/release_2_0.rst). Its figures are
+final DEF byte for byte as before (runs/release_2_0.rst), and the release run of release 3.0
+gave the same verdict and figures (runs/release_3_0.rst). Its figures are
 those of run 12, which gave SIGNOFF PASS kvg-1300 on the layout of a6d0574 in the working folder
 with ``--record``. Our own checks pass on it in the release run: the core reset sweep widened for its
 period, the scan shift through all 16 chains, the four-state reset check on the RTL of release 1.2
@@ -105,8 +106,11 @@ and the design review (G1 to G15). Open for the grade, none of them a sign-off i
 Compact derivative
 ------------------
 
-The compact derivative (``kvg-compact``) is signed off in the working folder but not yet released.
-Run 13 gave SIGNOFF PASS kvg-compact on the layout of commit 1ca60ad with ``--record`` (28 passed;
+The compact derivative (``kvg-compact``) is signed off and released as release 3.0. Its release
+run on a clean clone of 8b3230d gave SIGNOFF PASS kvg-compact at the release bars (29 passed, record
+25 of 25) beside SIGNOFF PASS for the other five layouts, in 154 minutes, with all six final DEFs
+byte for byte as before and every own check passing but the spare database's listed bus miss
+(runs/release_3_0.rst). Run 13 gave SIGNOFF PASS kvg-compact on the layout of commit 1ca60ad with ``--record`` (28 passed;
 frozen, antenna, rebuilt, levels and faults not applicable, record written), and the five released
 layouts rebuilt byte for byte with the scripts of that commit (run records, sign-off of the compact
 derivative). Our own checks pass on it: the placed and routed floorplan checks (outline, row height,
@@ -120,12 +124,9 @@ to C9), and the outline trials in the run records (row height and port 3 trials)
 
 Open for the derivative, none of them a sign-off item:
 
-- Release 3.0 needs a release run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
-  that signs off all six layouts. The first attempt, on 5ebf552, rebuilt all six final DEFs byte for
-  byte and gave SIGNOFF PASS kvg-compact at the release bars (29 passed, record 25 of 25) with every
-  own check of the derivative passing, but the machine ran out of memory with three sign-offs at
-  once and killed release 1.0's, so the chain stopped (run records, first release run attempt of
-  release 3.0).
+- Three sign-offs 12 minutes apart left 3.7 GB of the machine's memory at the worst moment of the
+  release run of 3.0. A run that needs more room should start the third sign-off only with about
+  28 GB available, which was not tried.
 - Hold at FF holds with 0.73 ps. The flow's extraction read up to 4.7 ps more hold slack than
   sign-off's on register paths (a scan hop into port 3's stations, the fill stations of slice 2),
   more than the 4 ps margin was sized for. A next layout should repair with 5 ps in hand.

@@ -11,7 +11,8 @@ smaller.
 
 ![Compact derivative, placed, by unit](runs/kvg_compact_placed.png)
 
-The compact derivative as placed (run 13, drawn by `make compact-picture`): blue index queue and
+The compact derivative as placed (the layout of run 13, drawn by `make compact-picture` in the
+release run of 3.0): blue index queue and
 window, magenta look-ahead and slot table, green fetch and fill, red bank read registers, cyan
 crossbar and stations, yellow port output registers, dark green APB and crossings, grey the rest.
 The 16 slot macros stand in eight units across the die, and the index queue macros at the west end
@@ -27,7 +28,7 @@ Clones carry no tags, so each release is named by its commit.
 | 1.1 | f4062a7 | `build/kvg_eco`, ECO on the routed database of 1.0 | ERROR_INDEX names the first fault of a group; Liberty views ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 545eee2 | `build/kvg_spare` and `build/kvg_fix`, spare cells and a metal-only fix on 1.1 | 23 spare groups; a short `rst_n` loses no error report ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 2.0 | ceac056 | `build/kvg_1300`, the RTL of 1.2 again at 769.2 ps, same die and pins | the 1300 MHz grade `kvg-1300` ([runs/release_2_0.rst](runs/release_2_0.rst)) |
-| 3.0 | not yet released | `build/kvg_compact`, the RTL of 1.2 again at 833.3 ps in a 315.36 x 157.68 um die | the compact derivative `kvg-compact`; the first release run ran out of memory ([runs/release_3_0_attempt.rst](runs/release_3_0_attempt.rst)) |
+| 3.0 | 8b3230d | `build/kvg_compact`, the RTL of 1.2 again at 833.3 ps in a 315.36 x 157.68 um die | the compact derivative `kvg-compact` ([runs/release_3_0.rst](runs/release_3_0.rst)) |
 
 ## Targets and results
 
@@ -65,30 +66,28 @@ the specification's estimate of SRAM power, so they are estimates.
 [doc/status.rst](doc/status.rst) gives each layout's checks and open items in full.
 
 - **Release 1.2** is signed off: its release run gave SIGNOFF PASS at the release bars for all four
-  layouts of the chain, and the release run of 2.0 did again. Open, none a sign-off item: the
+  layouts of the chain, and the release runs of 2.0 and 3.0 did again. Open, none a sign-off item: the
   spare database's routed bus check misses two port rows by 6.8 ps, the window's `kept + 1` mutant
   survives, and port 3 crosses the macro row twice.
 - **1300 MHz grade** (release 2.0) is signed off: SIGNOFF PASS `kvg-1300` at the release bars in
-  the release run of ceac056. Open: the hold compare's 5.8 ps at one scan input, from the port
-  budgets' reference register, which the compact derivative's flow now picks as sign-off does.
-- **Compact derivative** is signed off in the working folder: run 13 gave SIGNOFF PASS
-  `kvg-compact` with `--record`, our own checks pass on it, and the released layouts rebuild byte
-  for byte with its scripts ([runs/compact_signoff.rst](runs/compact_signoff.rst)). A first release
-  run on a clean clone gave SIGNOFF PASS `kvg-compact` at the release bars, but ran out of memory
-  with three sign-offs at once and stopped the chain. Open: release 3.0 still needs a whole release
-  run; hold holds with 0.73 ps, since the flow's
-  extraction read up to 4.7 ps above sign-off on two register paths; port 3 still crosses the row
-  twice ([runs/compact_outline_trials.rst](runs/compact_outline_trials.rst)); the drop of 10.2 mV is
-  above the plan's 8.7 mV.
+  the release runs of ceac056 and 8b3230d. Open: the hold compare's 5.8 ps at one scan input, from
+  the port budgets' reference register, which the compact derivative's flow now picks as sign-off
+  does.
+- **Compact derivative** (release 3.0) is signed off: the release run of 8b3230d on a clean clone
+  gave SIGNOFF PASS at the release bars for all six layouts in 154 minutes, and every own check
+  passed but the spare database's listed bus miss ([runs/release_3_0.rst](runs/release_3_0.rst)).
+  Open: hold holds with 0.73 ps, since the flow's extraction read up to 4.7 ps above sign-off on
+  two register paths; port 3 still crosses the row twice
+  ([runs/compact_outline_trials.rst](runs/compact_outline_trials.rst)); the drop of 10.2 mV is above
+  the plan's 8.7 mV.
 
 ## Building and testing
 
 `make test` is the test command, and CI runs its steps one by one (`.ci/run`): sign-off's lock,
 design, bench, coverage and mutant checks, our own reset, scan, floorplan and bus plan checks with
 their failing cases, the flow through placement with equivalence and the early sign-off, for
-release 1.2, the 1300 MHz grade and the compact derivative. The 33 steps took 12.5 minutes on a clean clone of 0f2aa1e with an empty `HOME`, the three
-lanes side by side in 741 s and the pin comparison after them, and 11.5 minutes on d3273e2 beside a
-sign-off.
+release 1.2, the 1300 MHz grade and the compact derivative. The 33 steps took 10 minutes (602 s) on a clean clone of dd0287e with an
+empty `HOME`, beside the last sign-off of the release run of 3.0.
 
 `make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds` and
 `make compact-gds` build the six layouts into `build/`, each stage rerun only when the content of
