@@ -1,5 +1,5 @@
 # Sign-off configuration of Isthmus-KVG, one flat instance
-include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Sign-off configuration of the 1300 MHz grade of Isthmus-KVG, one flat instance
-include = ["signoff/kvg_1300.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg_1300.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 name = "kvg-1300"
 design = "$build_dir/design.json"
 patience = 3

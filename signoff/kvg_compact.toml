@@ -1,5 +1,5 @@
 # Sign-off configuration of the compact derivative of Isthmus-KVG, one flat instance
-include = ["signoff/kvg_compact.limits.toml", "signoff/kvg_compact_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg_compact.limits.toml", "signoff/kvg_compact_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 name = "kvg-compact"
 design = "$build_dir/design.json"
 patience = 3

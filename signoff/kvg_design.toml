@@ -55,27 +55,6 @@ from = ["presetn", "rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset synchronizers"
 
-[[crossing]]
-scheme = "qualified"
-from = ["event_sync.held_overflow", "event_sync.held_index", "event_sync.held_flags"]
-reason = "held by the core from the request's rise until the acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["count_sync.held_tiles_fetched", "count_sync.held_hits"]
-reason = "held copies, loaded before the acknowledge rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["apb.base"]
-reason = "BASE is stable while the enable is 1 and is sampled only after the synchronized enable"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_reset_sync.rst_n_out"]
-modes = ["func"]
-reason = "the APB reset synchronizer also clears the enable ahead of its synchronizer, so the core sees the enable fall at once with presetn"
-
 # Structure
 [[allow]]
 what = "constant_output"

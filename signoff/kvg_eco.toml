@@ -1,6 +1,6 @@
 # Sign-off configuration of release 1.1: the first-fault ERROR_INDEX change,
 # made as a functional ECO on the routed database of release 1.0
-include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 name = "kvg-eco"
 design = "$build_dir/design.json"
 patience = 3

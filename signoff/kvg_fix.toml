@@ -1,6 +1,6 @@
 # Sign-off configuration of release 1.2: the fix of the short core reset, made
 # in metal only on the spare database
-include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 name = "kvg-fix"
 design = "$build_dir/design.json"
 patience = 3

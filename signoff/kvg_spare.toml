@@ -1,6 +1,6 @@
 # Sign-off configuration of the spare cells: release 1.1 with 23 groups of
 # spare cells placed into its routed database
-include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml"]
+include = ["signoff/kvg.limits.toml", "signoff/kvg_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_released.toml"]
 name = "kvg-spare"
 design = "$base_dir/design.json"
 patience = 3
