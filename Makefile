@@ -522,3 +522,4 @@ include eco/spare.mk
 include eco/metal_fix.mk
 include grade/grade.mk
 include compact/compact.mk
+include eco/compact_eco.mk

@@ -1,0 +1,148 @@
+# Release 3.1: the reset-domain crossing fix, made as an ECO on the routed
+# database of the compact derivative in $(COMPACT_DIR). Its RTL and testbench
+# patches go on top of those of release 1.2, and the layout goes to
+# $(COMPACT_ECO_DIR).
+
+COMPACT_ECO_DIR := build/kvg_compact_eco
+COMPACT_ECO_SRC := $(COMPACT_ECO_DIR)/src
+COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch $(wildcard eco/tb_3_1.patch)
+COMPACT_ECO_CONFIG := signoff/kvg_compact_eco.toml
+COMPACT_ECO_SIGNOFF_OUT := $(COMPACT_ECO_DIR)/signoff
+COMPACT_ECO_RTL_FILES = $(patsubst rtl/%,$(COMPACT_ECO_SRC)/rtl/%,$(RTL_FILES))
+COMPACT_ECO_SUBMAKE = $(MAKE) BUILD_DIR=$(COMPACT_ECO_DIR) BUS_PLAN_DOC=$(COMPACT_BUS_PLAN) DESIGN_JSON=$(COMPACT_ECO_DIR)/design.json \
+    SIGNOFF_CONFIG=$(COMPACT_ECO_CONFIG) SYNTH_SDC=$(COMPACT_SDC)_func.sdc CONSTRAINTS='$(COMPACT_CONSTRAINTS)' \
+    KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) GRADE_FLOW_INPUTS='$(COMPACT_FLOW_INPUTS)' SIMCHK_DIR=$(COMPACT_ECO_DIR)/simchk \
+    POWER_SOURCES=$(COMPACT_POWER_SOURCES) $(foreach file,final.odb final.def final.v final.gds synth.v,-o $(COMPACT_ECO_DIR)/$(file))
+
+ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(COMPACT_DIR) $(COMPACT_ECO_DIR))),)
+
+.PHONY: compact-eco-src compact-eco-synth compact-eco-function compact-eco-layout compact-eco-gds compact-eco-signoff compact-eco-signoff-run \
+    compact-eco-checks compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
+    compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails compact-eco-handoff compact-eco-picture
+
+# Patched copy of release 3.0
+compact-eco-src: $(COMPACT_ECO_DIR)/design.json
+
+$(COMPACT_ECO_DIR)/src.inputs: FORCE
+	@mkdir -p $(COMPACT_ECO_DIR)/logs
+	@sha256sum $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(COMPACT_ECO_PATCHES) grade/design_json.py > $@.new
+	@echo 'patch -p1 $(COMPACT_BENCH_RUNS) $(COMPACT_PERIOD_NS) $(COMPACT_SDC)_flow.sdc' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_DIR)/design.json: $(COMPACT_ECO_DIR)/src.inputs
+	rm -rf $(COMPACT_ECO_SRC)
+	mkdir -p $(COMPACT_ECO_SRC)
+	cp -r rtl tb $(COMPACT_ECO_SRC)/
+	for patch in $(COMPACT_ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(COMPACT_ECO_SRC) < $$patch; done
+	python3 grade/design_json.py $(DESIGN_JSON) $@ $(COMPACT_ECO_SRC) $(COMPACT_PERIOD_NS) $(COMPACT_SDC)_flow.sdc $(COMPACT_BENCH_RUNS)
+
+# Synthesis of the patched RTL with the derivative's script and constraints,
+# for the equivalence checks and the patch's logic
+compact-eco-synth: $(COMPACT_ECO_DIR)/synth.v
+
+$(COMPACT_ECO_DIR)/synth.inputs: $(COMPACT_ECO_DIR)/design.json FORCE
+	@sha256sum $(COMPACT_ECO_DIR)/design.json $(COMPACT_ECO_RTL_FILES) $(COMPACT_CONSTRAINTS) $(SYNTH_SCRIPTS) tools/tools.mk > $@.new
+	@echo '$(SYNTH_VERSION) $(SYNTH_RUN)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_DIR)/synth.v: $(COMPACT_ECO_DIR)/synth.inputs
+	printf '%s\n' $(COMPACT_ECO_RTL_FILES) > $(COMPACT_ECO_DIR)/rtl.f
+	$(SYNTH_RUN) $(COMPACT_ECO_DIR) $(COMPACT_ECO_DIR)/rtl.f $(COMPACT_SDC)_func.sdc 2>&1 | tee $(COMPACT_ECO_DIR)/logs/synth.log
+	test -s $@
+
+# The patched testbench on the patched RTL
+compact-eco-function: $(COMPACT_ECO_DIR)/design.json
+	signoff run $(COMPACT_ECO_CONFIG) -D build_dir=$(COMPACT_ECO_DIR) -D base_dir=$(COMPACT_DIR) --only lock,design,bench --out $(COMPACT_ECO_SIGNOFF_OUT)/function -j 8
+
+# The fix on the routed derivative
+compact-eco-layout: $(COMPACT_DIR)/design.json
+	$(COMPACT_SUBMAKE) gds
+	$(MAKE) $(COMPACT_ECO_DIR)/final.odb
+
+$(COMPACT_ECO_DIR)/layout.inputs: FORCE
+	@mkdir -p $(COMPACT_ECO_DIR)/logs
+	@sha256sum $(COMPACT_DIR)/final.odb $(COMPACT_DIR)/spares.tsv $(COMPACT_DIR)/scan_chains.txt $(COMPACT_CONSTRAINTS) $(FLOW_COMMON) \
+	    $(COMPACT_SETTINGS) $(ECO_HOOKS) flow/crossing_eco.tcl flow/clock_report.tcl tools/tools.mk > $@.new
+	@echo '$(PNR_VERSION) $(ECO_PNR_RUN)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_DIR)/final.odb: $(COMPACT_ECO_DIR)/layout.inputs
+	rm -f $(COMPACT_ECO_DIR)/final.odb $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt
+	BUILD_DIR=$(COMPACT_ECO_DIR) BASE_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) $(ECO_PNR_RUN) flow/crossing_eco.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/crossing_eco.log
+	test -s $@ && test -s $(COMPACT_ECO_DIR)/final.def && test -s $(COMPACT_ECO_DIR)/final.v && test -s $(COMPACT_ECO_DIR)/scan_chains.txt && test -s $(COMPACT_ECO_DIR)/spares_used.tsv
+
+$(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt $(COMPACT_ECO_DIR)/spares_used.tsv: $(COMPACT_ECO_DIR)/final.odb
+	test -s $@
+
+compact-eco-gds: compact-eco-layout
+	$(MAKE) $(COMPACT_ECO_DIR)/final.gds
+
+$(COMPACT_ECO_DIR)/gds.inputs: $(COMPACT_ECO_DIR)/final.def FORCE
+	@sha256sum $(COMPACT_ECO_DIR)/final.def flow/gds.py > $@.new
+	@echo '$(shell klayout -v)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_DIR)/final.gds: $(COMPACT_ECO_DIR)/gds.inputs
+	rm -f $@
+	BUILD_DIR=$(COMPACT_ECO_DIR) klayout -zz -r flow/gds.py 2>&1 | tee $(COMPACT_ECO_DIR)/logs/gds.log
+	test -s $@
+
+# Sign-off of the fix, then our own checks on it
+compact-eco-signoff: compact-eco-gds
+	$(MAKE) compact-eco-signoff-run
+	$(MAKE) compact-eco-checks
+
+# The command alone, on a layout that is built already
+compact-eco-signoff-run: $(COMPACT_ECO_DIR)/design.json $(COMPACT_ECO_DIR)/synth.v
+	signoff run $(COMPACT_ECO_CONFIG) -D build_dir=$(COMPACT_ECO_DIR) -D base_dir=$(COMPACT_DIR) -j 8 $(SIGNOFF_FLAGS) \
+	    --out $(COMPACT_ECO_SIGNOFF_OUT)/kvg | tee $(COMPACT_ECO_DIR)/logs/signoff.log
+
+compact-eco-checks: compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
+    compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails
+
+compact-eco-scan-shift: $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt
+	@mkdir -p $(COMPACT_ECO_DIR)/simchk
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/scan_shift.py $(COMPACT_ECO_DIR)/final.v --chains $(COMPACT_ECO_DIR)/scan_chains.txt \
+	    --work $(COMPACT_ECO_DIR)/simchk/scan 2>&1 | tee $(COMPACT_ECO_DIR)/simchk/scan_shift.log
+
+compact-eco-reset-x: $(COMPACT_ECO_DIR)/design.json
+	@mkdir -p $(COMPACT_ECO_DIR)/simchk
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_x.py $(foreach file,$(RTL_FILES),--replace $(file)=$(COMPACT_ECO_SRC)/$(file)) \
+	    --work $(COMPACT_ECO_DIR)/simchk/reset 2>&1 | tee $(COMPACT_ECO_DIR)/simchk/reset_x.log
+
+compact-eco-reset-x-netlist: $(COMPACT_ECO_DIR)/final.v
+	@mkdir -p $(COMPACT_ECO_DIR)/simchk
+	SIM_NETLIST_RUN='$(SIM_NETLIST_RUN)' python3 tests/reset_x.py --netlist $(COMPACT_ECO_DIR)/final.v \
+	    --work $(COMPACT_ECO_DIR)/simchk/reset_netlist 2>&1 | tee $(COMPACT_ECO_DIR)/simchk/reset_x_netlist.log
+
+# Routed floorplan, SLVT share and pin plan, with the spares used and left
+compact-eco-check-routed: $(COMPACT_ECO_DIR)/final.def
+	KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) python3 flow/check_floorplan.py --routed --spares $(COMPACT_DIR)/spares.tsv $(COMPACT_ECO_DIR)/final.def
+
+compact-eco-hold-compare: $(COMPACT_ECO_DIR)/final.odb
+	$(COMPACT_ECO_SUBMAKE) hold-report hold-compare
+
+compact-eco-path-report: $(COMPACT_ECO_DIR)/final.odb
+	$(COMPACT_ECO_SUBMAKE) path-report
+
+compact-eco-bus-plan-routed: $(COMPACT_ECO_DIR)/final.odb
+	$(COMPACT_ECO_SUBMAKE) check-bus-plan-routed
+
+# Mutants of the changed logic: each must fail the fix's testbench. The check
+# must also report a mutant that changes only a comment as a survivor.
+COMPACT_ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_3_1_mutants/*.patch))
+COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) --design $(COMPACT_ECO_DIR)/design.json --config $(COMPACT_ECO_CONFIG)
+
+compact-eco-mutants: $(COMPACT_ECO_DIR)/design.json
+	python3 tests/eco_mutants.py $(COMPACT_ECO_MUTANTS) $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants 2>&1 | tee $(COMPACT_ECO_DIR)/logs/mutants.log
+
+compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
+	! python3 tests/eco_mutants.py tests/cases/eco_mutant_survivor.patch $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants_bad > $(COMPACT_ECO_DIR)/logs/mutants_bad.log 2>&1
+	grep -q '^eco_mutant_survivor survived: every bench run passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
+	@echo "mutant check reports the comment-only mutant as a survivor"
+
+# Hand-off views of release 3.1, read back and compared with the block
+compact-eco-handoff: $(COMPACT_ECO_DIR)/final.gds
+	$(COMPACT_ECO_SUBMAKE) handoff handoff-check-fails handoff-compare
+
+endif
