@@ -71,6 +71,31 @@ an error report that the reset cut short, so after each core reset the core take
 64 ``clk`` cycles. That wait assumes ``pclk`` at 80 MHz or faster. Up to release 1.1 ``rst_n`` had to
 stay low for at least 5 ``pclk`` cycles.
 
+In releases 1.2, 2.0 and 3.0 one reset asserted without the other can break four crossings between
+the clocks (specification, section Reset-domain crossings). The chip avoids them as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Rule
+   * - An error report cut by ``rst_n`` alone (design review, E4)
+     - Assert ``presetn`` together with ``rst_n``, or accept that STATUS and ERROR_INDEX can take a
+       mix of one report's bits and zeros. The arrays still see the marked tile as ``consN_error``
+   * - A counter copy taken across ``rst_n`` alone (D1)
+     - Assert ``presetn`` together with ``rst_n``, or accept that one copy of TILES_FETCHED or HITS
+       can be a value that the core never held. The next copy is right
+   * - BASE cleared by ``presetn`` alone at the end of a drain (D3)
+     - Assert ``presetn`` together with ``rst_n``, or write CTRL with 0 and wait until STATUS.busy
+       reads 0 before ``presetn`` is asserted alone
+   * - An error report cut by ``presetn`` alone in the ``pclk`` cycle after its capture (D4)
+     - As for D3. Once the core is idle no tile can be marked, but a stray beat or a credit overflow
+       can still raise a report, which ``presetn`` can lose in the same way
+
+With both resets together the APB side is in reset before the core's reset can disturb a capture,
+and it clears STATUS, ERROR_INDEX and the copies anyway. Release 3.1 needs none of these rules.
+
 
 AXI4
 ----
@@ -472,3 +497,17 @@ supply pins are the M9 straps under the chip's 16 um bumps on the 40 um grid cen
 16 bumps a rail as on the die of release 1.2 (``signoff/kvg_compact_power_sources.toml``). The
 constraint files are ``constraints/kvg_compact_func.sdc`` and ``kvg_compact_shift.sdc``, which take
 those of release 1.2 unchanged.
+
+
+Release 3.1
+-----------
+
+Release 3.1 is the compact derivative with the reset-domain crossing fix (specification, section
+Reset-domain crossings), made in metal only on the routed layout of release 3.0. The outline, every
+pin, the supply pins and the LEF are those of release 3.0, so a chip floorplan built for release 3.0
+takes release 3.1 unchanged. Registers, clocks, port budgets and constraint files are also those of
+release 3.0. A core reset no longer mixes a report or a counter copy, a report cut by ``presetn``
+after its capture is reported after the release, and an entry into the enabled state during
+``presetn`` takes BASE as written (interface specification, section Resets). ``pclk`` must still run
+at 80 MHz or faster. The sign-off level is ``kvg-compact-eco``, and the layout is built in
+``build/kvg_compact_eco``.

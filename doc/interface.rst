@@ -440,7 +440,9 @@ Where requests meet
        It changes ERROR_INDEX only if STATUS bits 1 to 3 are all 0 when that report is taken
    * - an error event in flight when ``presetn`` is asserted, or raised while it is low
      - reported after ``presetn`` ends, taken into STATUS at edge 6 at the earliest, and ERROR_INDEX
-       takes its index. An event already reported may be reported a second time (the order is free)
+       takes its index. An event already reported may be reported a second time (the order is free).
+       Releases 1.2, 2.0 and 3.0 can lose a report that ``presetn`` cuts in the ``pclk`` cycle after
+       its capture (see Resets)
    * - an error event raised less than 40 ``pclk`` cycles before ``rst_n`` is asserted
      - may be reported or lost. ``rst_n`` itself never creates an event
 
@@ -580,7 +582,9 @@ The core collects its error events (the three tile flags, stray beats and credit
 reports, and only one report is in flight to the APB side at a time. A report holds every event
 raised since the previous report was sent, and its index is that of the first tile marked in it. The
 core sends a report in the cycle after it holds an event, or once the handshake of the report in
-flight has ended, which takes up to about 8 ``pclk`` cycles. A report is taken into STATUS at one
+flight has ended. In release 3.1 the APB side acknowledges a report at the edge at which STATUS takes
+it, and the handshake takes up to about 9 ``pclk`` cycles. Releases 1.2, 2.0 and 3.0 acknowledge at
+the capture, one ``pclk`` edge earlier, and take up to about 8. A report is taken into STATUS at one
 ``pclk`` edge: its flags are ORed into STATUS at that edge, and ERROR_INDEX is loaded with its index
 at the same edge if both of these hold:
 
@@ -646,16 +650,17 @@ seen, with the BASE held in the register. Bursts in flight are not delivered. Th
 and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
 STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles.
 
-A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all, unless the reset
-lands in the capture window of the ``pclk`` edge that takes it (design review, E4). The first event
-after the release starts a new report, whatever the width of the pulse. The core sends no report
-before edge 67, because until then it takes no acknowledge from the APB side: one of the report that
-the reset cut short can still arrive in that time. The first report holds every event raised from
-edge 3 until it is sent, with the index of its first marked tile, and it reaches STATUS within 40
-``pclk`` cycles of the release. An event at edge 3 itself can only be a stray beat or a dropped
-credit pulse, so it sets its STATUS bit and leaves ERROR_INDEX unchanged. Up to release 1.1 the core
-needed ``rst_n`` low for at least 5 ``pclk`` cycles, and a shorter pulse that cut a report in flight
-could lose the first report after the release.
+A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all. In releases 1.2,
+2.0 and 3.0 this fails if the reset lands in the capture window of the ``pclk`` edge that takes the
+report, and STATUS and ERROR_INDEX can then take a mix of the report's bits and zeros (design
+review, E4). The first event after the release starts a new report, whatever the width of the pulse.
+The core sends no report before edge 67, because until then it takes no acknowledge from the APB
+side: one of the report that the reset cut short can still arrive in that time. The first report
+holds every event raised from edge 3 until it is sent, with the index of its first marked tile, and
+it reaches STATUS within 40 ``pclk`` cycles of the release. An event at edge 3 itself can only be a
+stray beat or a dropped credit pulse, so it sets its STATUS bit and leaves ERROR_INDEX unchanged. Up
+to release 1.1 the core needed ``rst_n`` low for at least 5 ``pclk`` cycles, and a shorter pulse
+that cut a report in flight could lose the first report after the release.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +669,8 @@ could lose the first report after the release.
    * - ``clk`` edge after ``rst_n`` rises
      - Error reports
    * - edges 1 and 2
-     - in reset: the pending set, the request and the settle count are cleared
+     - in reset: the pending set, the request and the settle count are cleared. The report's held
+       data keeps its value (releases 1.2, 2.0 and 3.0 clear it)
    * - edges 3 to 66
      - events collect in the pending set. The settle count runs from 1 to 64, and an acknowledge
        that arrives meanwhile is ignored
@@ -672,16 +678,38 @@ could lose the first report after the release.
      - the request of the first report rises, if an event is pending. The report is taken into
        STATUS at the fourth or fifth ``pclk`` edge after edge 67
 
+TILES_FETCHED and HITS keep the last copy taken before a core reset until the first copy after it,
+which counts from the release. In release 3.1 the core answers the copy request no earlier than edge
+67, so every copy is a total that the core held, from before the reset or from after it. Releases
+1.2, 2.0 and 3.0 answer from edge 5 on, and a reset that falls while a copy is being taken can give
+one copy that the core never held, a mix of two totals (design review, D1). The copy after it is
+right again.
+
 ``presetn`` alone returns every APB register, status bit, ERROR_INDEX and the counter copies to 0.
 CTRL.enable is then 0, so the core leaves the enabled state and drains everything it has taken. The
 core's totals are not cleared, so TILES_FETCHED and HITS read 0 at first and the core's totals again
-within 40 ``pclk`` cycles. Events that were pending or in flight are reported after ``presetn`` ends,
-and the first report is taken into STATUS at edge 6 at the earliest. A read whose setup phase ends
-at edge 6 still shows the error bits of STATUS and ERROR_INDEX as 0 (STATUS.busy comes through its
-own synchronizer and can read 1 while the core drains). Since STATUS is 0 until then, the first
+within 40 ``pclk`` cycles. Events that were pending or in flight are reported after ``presetn``
+ends, and the first report is taken into STATUS at edge 6 at the earliest. A read whose setup phase
+ends at edge 6 still shows the error bits of STATUS and ERROR_INDEX as 0 (STATUS.busy comes through
+its own synchronizer and can read 1 while the core drains). Since STATUS is 0 until then, the first
 report after the release with a tile flag loads ERROR_INDEX. The core runs on through an APB reset,
 and ``idx_ready`` falls within about 20 core cycles after ``presetn`` is asserted, when the core sees
 the enable fall. Words taken before that are delivered.
+
+In release 3.1 the reports in flight include one that the APB side had captured but not yet taken
+into STATUS when ``presetn`` fell. Its acknowledge has not yet risen, so the core's request still
+stands and the report is taken again after the release. Only a fall of ``presetn`` within the skew
+of the APB reset between the acknowledge and STATUS at that edge can still lose it (specification,
+section Reset-domain crossings). In releases 1.2, 2.0 and 3.0 the acknowledge rises at the capture,
+and a report cut by ``presetn`` in the ``pclk`` cycle after its capture is lost (design review, D4).
+
+In release 3.1 BASE keeps its value through the first ``pclk`` edge after ``presetn`` falls and is 0
+from the second on, which is never later than edge 2 after the release. The core sees the enable
+fall within three ``clk`` cycles of ``presetn``, so an entry into the enabled state in those cycles,
+as at the end of a drain with CTRL.enable set again, captures BASE as written. In releases 1.2, 2.0
+and 3.0 BASE is cleared at the first edge, and such an entry can capture a mix of BASE and 0, from
+which the words taken before the core sees the enable fall are fetched (design review, D3). In every
+release BASE reads 0 after the release.
 
 
 Testbench figures

@@ -260,6 +260,8 @@ their defaults and holds ``apb_pready`` low. The enable then reads 0, so the cor
 state and drains. The core's totals are not cleared by ``presetn``.
 
 The edge-by-edge behaviour after each reset is given in the interface specification, section Resets.
+What one reset alone does to the crossings between the two clocks, and what release 3.1 changes
+there, is in section Reset-domain crossings.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1150,3 +1152,231 @@ within 20 + 8.91 = 28.9 um (Manhattan), and every point of the north strip withi
 1.2. Every control, event, crossing and APB register must keep a group within 40 um and every other
 register within 50 um. The routed floorplan check measures both from the placed groups and holds
 their count to 23.
+
+
+Reset-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous and each has its own reset, so either reset can be asserted
+while the other domain is in the middle of a transfer between them. Every signal between the two
+domains crosses in one of the ways below. Sign-off checks the structure of every crossing, but it
+judges neither whether a register that the other clock captures is stable at that moment nor what
+one reset alone does, so the testbench has to cover both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Crossing
+     - Direction
+     - How it crosses
+   * - Enable
+     - ``pclk`` to ``clk``
+     - CTRL.enable, ANDed with the APB reset synchronizer's output so that it falls at once with
+       ``presetn``, into a two-flop synchronizer in the core
+   * - BASE
+     - ``pclk`` to ``clk``
+     - the 28-bit register itself, captured by the core at an entry into the enabled state, which
+       follows the synchronized enable. Software can write it only while CTRL.enable is 0
+   * - Busy
+     - ``clk`` to ``pclk``
+     - a two-flop synchronizer into STATUS.busy
+   * - Error report
+     - both
+     - the core loads the held set (``held_flags``, ``held_overflow``, ``held_index``) and raises the
+       request. The APB side captures the held set once its synchronized request is high and
+       answers with the acknowledge. The core sends nothing new until both are low again, and after
+       a core reset it takes no acknowledge until its settle count has run out (section Control)
+   * - Counter copy
+     - both
+     - the APB side raises the request, and the core loads the held totals
+       (``held_tiles_fetched``, ``held_hits``) and raises the acknowledge. The APB side takes the
+       held totals into TILES_FETCHED and HITS at the edge after its synchronized acknowledge rises
+   * - Reset synchronizers
+     - none
+     - ``rst_n`` goes through the core's synchronizer and one for each edge's output gates on
+       ``clk``, ``presetn`` through one on ``pclk``. Neither reset reaches the other domain's
+       registers except through the crossings above
+
+The sign-off configuration qualifies the held set ("held by the core from the request's rise until
+the acknowledge is seen"), the held totals and BASE ("BASE is stable while the enable is 1"). Up to
+release 3.0 those reasons are untrue in four cases, each of which needs one reset without the other.
+
+What one reset does
+~~~~~~~~~~~~~~~~~~~
+
+The table gives release 3.1 and, where they differ, releases 1.2, 2.0 and 3.0 (marked "Up to 3.0").
+Edges are counted as in the interface specification, section Resets: edge 3 after ``rst_n`` rises is
+the first at which the core is out of reset, and edge 67 the first at which its settle count has run
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Crossing, phase
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Enable
+     - The core's synchronizer is cleared and the core starts disabled. If CTRL.enable is 1, the
+       core re-enters once it is out of reset and idle, with the BASE in the register
+     - The enable falls at once. The core sees it two or three ``clk`` edges later, leaves the
+       enabled state and drains. CTRL.enable reads 0 after the release
+   * - BASE
+     - Unchanged
+     - Kept at the first ``pclk`` edge of the reset and cleared at the second, by which time the core
+       has seen the enable fall. An entry before that takes BASE as written. BASE reads 0 after the
+       release. Up to 3.0: cleared at the first edge, which an entry can meet (D3)
+   * - Busy
+     - The core's busy register is cleared, so STATUS.busy can read 0 during and just after the
+       reset, and 1 again once the core re-enters
+     - The APB side's synchronizer is cleared. STATUS.busy follows the core again after the release,
+       and reads 1 while the core drains
+   * - Error report, events pending, no request yet
+     - The pending set is cleared and its events are lost
+     - The core keeps them. They are reported after the release
+   * - Error report, request high, not yet captured
+     - The request falls at the next ``clk`` edge. The held set keeps its value, so the APB side
+       captures the whole report or does not see it. Up to 3.0: the held set is cleared at that edge,
+       which the capture can meet (E4)
+     - The APB side's synchronizer is cleared. The core keeps the request, and the report is
+       captured again after the release
+   * - Error report, captured, STATUS takes it at the next ``pclk`` edge
+     - STATUS takes the report
+     - The acknowledge has not risen yet, so the core keeps the request and the report is captured
+       again after the release. Up to 3.0: the acknowledge rose at the capture and the core has
+       dropped the report, which is lost (D4)
+   * - Error report, in STATUS, handshake ending
+     - STATUS is unchanged. An acknowledge still on its way is ignored until edge 67, and no new
+       report is sent before it
+     - STATUS and ERROR_INDEX are cleared with the other registers. The acknowledge was high for at
+       least one ``pclk`` period, so the core has seen it and does not send the report again
+   * - Counter copy, acknowledge high (a take pending)
+     - The held totals keep their value and the core neither loads nor acknowledges before edge 67,
+       so the pending take gets a total from before the reset. Up to 3.0: the held totals are
+       cleared at the first ``clk`` edge of the reset and loaded again at edge 5, and either can meet
+       the take (D1)
+     - The APB side's request, synchronizer and copies are cleared. TILES_FETCHED and HITS read 0
+       until the first copy after the release
+   * - Counter copy, other phases
+     - The copies keep their last value until the first copy after the release, which the core
+       loads at edge 67 at the earliest (up to 3.0: edge 5) and which counts from the release
+     - As above
+   * - Reset synchronizers
+     - All five reset synchronizers on ``clk`` fall at once. The APB side's is not touched
+     - The APB side's synchronizer falls at once and clears the enable toward the core. The
+       ``clk`` synchronizers are not touched
+
+Asserting both resets together is safe in every release, because the APB side is then in reset
+before any capture that the core's reset could disturb, and it clears STATUS, ERROR_INDEX and the
+copies in any case.
+
+Four cases up to release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.2, 2.0 and 3.0 share the crossing RTL, and in each of them a register that the other clock
+can capture, or a report in flight, is changed by one domain's reset at an edge that is
+asynchronous to the capturing clock.
+
+*Error report under* ``rst_n`` *alone* (design review, E4). ``core_rst_n`` falls at once with
+``rst_n``, and the next ``clk`` edge clears the held set. The APB side may be capturing the held set
+at that moment, at the ``pclk`` edge after its synchronized request rose. STATUS and ERROR_INDEX are
+plain registers, not synchronizers, so they can take a mix of the report's bits and zeros, or go
+metastable. Software can then miss a flag or read a wrong index in ERROR_INDEX. The arrays still see
+the marked tile as ``consN_error``.
+
+*Counter copies under* ``rst_n`` *alone* (D1). The held totals are cleared at a ``clk`` edge while
+the acknowledge that the core raised can still be high in the APB side's synchronizer, which takes
+the held totals at its next edge. Taking the reset off the held totals is not enough. The APB
+request stays high through the core reset, so the core loads the held totals again (now with the
+cleared totals) and raises a new acknowledge at edge 5 after the release, which can be the very
+``pclk`` edge that takes the copy from before the reset. For example, with the acknowledge raised at
+0 ns on held totals of 0x1234, a ``pclk`` edge due to take them at 25 ns and ``rst_n`` low from 20.9
+to 21.2 ns, edge 5 falls at 25.0 ns. TILES_FETCHED or HITS can then read a value that the core never
+held, until the next copy some tens of ``pclk`` cycles later.
+
+*BASE under* ``presetn`` *alone at the end of a drain* (D3). ``presetn`` clears BASE at the first
+``pclk`` edge of the reset, but the core sees the enable fall two or three ``clk`` edges after
+``presetn``. An entry into the enabled state needs the core to become idle with the synchronized
+enable high. When the core is idle already, the entry follows an enable write within three ``clk``
+cycles, long before the next ``pclk`` edge. The real window is therefore the end of a drain, where
+software has cleared CTRL.enable, rewritten BASE and set the enable again while the core drains, and
+``presetn`` falls in the last core cycles of the drain. The entry then captures BASE at the edge at
+which the reset clears it, and any word taken before the core sees the enable fall is fetched from a
+mix of the written base and 0, with no error.
+
+*Error report under* ``presetn`` *alone in the* ``pclk`` *cycle after a capture* (D4). The
+acknowledge rises at the capturing edge, one edge before STATUS and ERROR_INDEX take the report from
+``event_valid``. If ``presetn`` falls in between, the reset keeps STATUS from taking the report while
+the core, which has seen the acknowledge, drops it. The report never appears, against the interface
+specification's rule that an event in flight at ``presetn`` is reported after ``presetn`` ends. The
+window is one whole ``pclk`` period in every report.
+
+The integration notes (section Resets and credits) give the rule that avoids each case on these
+releases, which keep their RTL.
+
+Release 3.1
+~~~~~~~~~~~
+
+The fix rests on one rule. A register that the other clock can capture is never changed by one
+domain's reset alone while a capture can be pending, and a report is acknowledged only once STATUS
+holds it.
+
+- The held set and the held totals have no reset. Each is loaded at the edge at which its request
+  or acknowledge rises, so no unknown reaches STATUS, ERROR_INDEX or the copies, even after
+  power-up.
+- After a core reset, ``count_sync`` neither loads its held totals nor raises its acknowledge until
+  the error report's settle count has run out (``settled``, the top bit of the count). A copy taken
+  across a core reset is then a total from before it or one from after it.
+- ``presetn`` clears BASE one ``pclk`` edge after it clears the enable. A flop without reset,
+  ``reset_seen``, records whether the APB side was in reset at the previous edge, and BASE clears
+  only at the second edge in a row at which it is.
+  BASE keeps its reset value of 0, so it is never unknown after power-up (design review, D2). Even a
+  ``presetn`` pulse shorter than a ``pclk`` cycle holds the APB side in reset for two edges, so BASE
+  is always 0 after the release.
+- The APB side raises the acknowledge at the edge at which STATUS and ERROR_INDEX take the report
+  (``event_valid`` high), not at the capture, and it does not capture again while ``event_valid`` is
+  high. A report that ``presetn`` cuts before that edge still has its request standing, so the APB
+  side captures it again after the release. The handshake of every report gets one ``pclk`` cycle
+  longer.
+
+The settle count is long enough for the counter copies too. The core's acknowledge falls at the first
+``clk`` edge of the reset. A copy of it can still be in the APB side's synchronizer, whose first
+flop may have taken it at the last ``pclk`` edge before the fall, or have gone metastable at the
+first edge after it and settled high. The second flop passes it on one edge later, and the copy registers
+take the held totals at the edge after that. The pending take therefore comes at the third ``pclk``
+edge after the fall at the latest, within three ``pclk`` periods, which is 37.5 ns at the slowest
+``pclk`` that the integration notes allow (80 MHz). The held totals change next at edge 67 after
+``rst_n`` rises, at least 64 ``clk`` cycles (53.3 ns) after the fall, so 15.8 ns are left. The error
+report's own wait stays the tighter one. Its acknowledge still falls one edge after the synchronized
+request, as before, so the worst case remains four ``pclk`` edges and three core cycles, 52.5 ns at
+80 MHz.
+
+For BASE the margin is larger. The core sees the enable fall within three ``clk`` edges (2.5 ns) of
+``presetn``, while the second ``pclk`` edge of the reset comes at least one ``pclk`` period (10 ns)
+after it.
+
+The acknowledge and STATUS now change at the same ``pclk`` edge and take the APB reset at that edge.
+Since ``presetn`` is asserted asynchronously, a fall within the skew of the APB reset between those
+flops can still split them there, so that STATUS stays clear while the acknowledge rises. Only that
+skew is left of the D4 window.
+
+Release 3.1 is made as an ECO on the routed database of release 3.0, because the compact derivative
+is the block of the next chip. Its level is ``kvg-compact-eco`` (``signoff/kvg_compact_eco.toml``,
+which takes the locked limits of ``kvg-compact``), built in ``build/kvg_compact_eco``, and the RTL
+change is ``eco/rtl_3_1.patch`` on top of the patches of release 1.2. Outline, pins, ports and the
+clock tree are frozen. The change is made in metal only. The reset terms are rewired out of the held
+registers' next-state logic, and ``reset_seen`` and the settle gating take spare cells, which the
+spare plan keeps near every crossing register. If the netlist needs more than the spares within
+reach give, the fix becomes a functional ECO on the routed database as in release 1.1, and the run
+record says why. Hold on the changed ends is repaired with 5 ps in hand, because the derivative's
+flow read up to 4.7 ps more hold slack than sign-off.
+
+The crossing tests apply each reset alone at every phase of each handshake, in mid-traffic, with
+``pclk`` at 100 MHz and at 80 MHz. They assert that no register that the other clock captures changes
+within the setup and hold window of a capturing edge while a capture can be pending, and they check
+the outcomes of the table above: a report cut by ``rst_n`` whole or absent, a report in flight at
+``presetn`` reported after the release, every copy equal to a total that the core held, and BASE as
+written at an entry, or no entry. The BASE rounds place ``presetn`` against the end of a drain with
+CTRL.enable at 1, and one round reads BASE in four-state simulation after power-up. The tests must
+fail on the RTL of release 3.0 in each of the four cases and pass on that of release 3.1.

@@ -35,8 +35,9 @@ These are left open, and none of them is a sign-off item:
 - The spare plan cannot mend a fault that needs a clock gate, more than 12 flops in one place or
   SLVT speed, and a new flop lengthens the leaf it joins: the fix took 14 ps from paths launched on
   its leaf (design review E3).
-- A core reset that lands inside the capture window of the ``pclk`` edge that takes a report can
-  leave a mix of its bits in STATUS and ERROR_INDEX (design review E4). It is not tested.
+- One reset asserted without the other can break four crossings between the clocks (design review
+  E4, D1, D3 and D4, listed under Release 3.1 below). The integration notes give the rule that
+  avoids them.
 - ``scan_in[1]`` and ``scan_in[14]`` meet hold only with sign-off's port driver. With an ideal edge at
   the pins, as the views are written, they miss by up to 4.4 ps at FF on the layout of release 1.2.
   The integration notes give the top a minimum input hold of 8 ps on the scan inputs and 2 ps on the
@@ -102,6 +103,7 @@ and the design review (G1 to G15). Open for the grade, none of them a sign-off i
 - Holding port 3's crossbar and station registers north of the row overflowed global route, so
   port 3 still crosses the row twice (runs/grade_1300_port3_trial.rst).
 - The window's ``kept + 1`` mutant survives on the grade too.
+- The four reset-domain crossing cases of release 1.2 (under Release 3.1 below), with the same rule.
 
 Compact derivative
 ------------------
@@ -135,3 +137,32 @@ Open for the derivative, none of them a sign-off item:
   9.6 ps less setup slack.
 - The static drop is 10.2 mV (1.45%), above the plan's 8.7 mV, with its peak in the east column.
 - The window's ``kept + 1`` mutant survives on the derivative too.
+- The four reset-domain crossing cases of release 1.2 (under Release 3.1 below), with the same rule.
+  Release 3.1 fixes them on this layout.
+
+Release 3.1
+-----------
+
+Release 3.1 (``kvg-compact-eco``) is in progress. It is the reset-domain crossing fix, made in
+metal only on the routed database of release 3.0, with its RTL change in eco/rtl_3_1.patch
+(specification, section Reset-domain crossings). Its sign-off is running, and no run of it is
+recorded yet.
+
+It closes four cases that stay open in releases 1.2, 2.0 and 3.0, whose RTL is not changed. Each
+needs one reset without the other, and the integration notes (section Resets and credits) give the
+rule for each:
+
+- An error report cut by ``rst_n`` alone can leave a mix of its bits and zeros in STATUS and
+  ERROR_INDEX (design review E4). The chip asserts ``presetn`` with ``rst_n`` or accepts it.
+- A counter copy taken across ``rst_n`` alone can be a value that the core never held, until the
+  next copy (D1). The rule is that of E4.
+- ``presetn`` alone at the end of a drain, with CTRL.enable set again, can let the core capture a mix
+  of BASE and 0 and fetch the words it takes meanwhile from the wrong address (D3). The chip asserts
+  ``presetn`` with ``rst_n``, or software clears CTRL.enable and waits for STATUS.busy to read 0
+  before ``presetn`` alone.
+- ``presetn`` alone in the ``pclk`` cycle after the APB side captures a report loses that report
+  (D4). The rule is that of D3, after which only a stray beat or credit overflow report can still be
+  lost this way.
+
+None of the four is tested on those releases yet. The crossing tests of release 3.1 must show each
+of them on the RTL of release 3.0.
