@@ -395,32 +395,35 @@ function:
 # SIGNOFF_FLAGS passes --release or --record to the command.
 SIGNOFF_FLAGS :=
 
-# make signoff builds the six layouts, then signs each off and runs our own
+# make signoff builds the seven layouts, then signs each off and runs our own
 # checks on it. The release 1.2 chain (release 1.0, its ECO release 1.1 in
 # eco/eco.mk, the spare database and the metal-only fix) builds beside the
-# compact derivative (compact/compact.mk) and the 1300 MHz grade
-# (grade/grade.mk), which need nothing of the chain but its RTL patches. The
-# bus plan's table is that of the release-1.2 layout, so its routed check runs
-# on the layouts that share it. Last, the grade's abstract is compared with
-# that of release 1.2.
+# compact derivative (compact/compact.mk) with its ECO of release 3.1
+# (eco/compact_eco.mk) and the 1300 MHz grade (grade/grade.mk), which need
+# nothing of the chain but its RTL patches. The bus plan's table is that of
+# the release-1.2 layout, so its routed check runs on the layouts that share
+# it. Last, the grade's abstract is compared with that of release 1.2, and
+# that of release 3.1 with that of release 3.0.
 #
 # One sign-off takes about 18 GB in its first ten minutes and about 10 GB for
 # the hour after. Three started together ran this 47 GB machine out of memory,
 # so the queue runs at most three, starts them 12 minutes apart and starts one
-# only with 24 GB available. Each job writes build/logs/queue_GOAL.log.
+# only with 24 GB available, the third only with 30 GB, since the release run
+# of 3.0 came within 3.7 GB of the end with the third started at 24. Each job
+# writes build/logs/queue_GOAL.log.
 SIGNOFF_QUEUE := kvg-signoff-run+kvg-checks eco-signoff-run+eco-checks compact-signoff-run+compact-checks \
-    spare-signoff-run+spare-checks fix-signoff-run+fix-checks grade-signoff
-SIGNOFF_QUEUE_OPTIONS := --most 3 --stagger 720 --free-gb 24
+    compact-eco-signoff-run+compact-eco-checks spare-signoff-run+spare-checks fix-signoff-run+fix-checks grade-signoff
+SIGNOFF_QUEUE_OPTIONS := --most 3 --stagger 720 --free-gb 24 --free-gb-last 30
 
 .PHONY: signoff-layouts kvg-signoff-run kvg-checks
 
 signoff: signoff-layouts
 	python3 flow/run_queue.py --make '$(MAKE)' $(SIGNOFF_QUEUE_OPTIONS) --log-dir $(LOG_DIR) $(subst +, ,$(foreach job,$(SIGNOFF_QUEUE),'$(job)'))
-	$(MAKE) grade-pins
+	$(MAKE) grade-pins compact-eco-pins
 
 signoff-layouts:
 	@mkdir -p $(LOG_DIR) $(GRADE_DIR)/logs $(COMPACT_DIR)/logs
-	$(MAKE) compact-gds grade-gds > $(LOG_DIR)/make_derivative_layouts.log 2>&1 & derivatives=$$!; \
+	$(MAKE) compact-gds compact-eco-gds compact-eco-synth grade-gds > $(LOG_DIR)/make_derivative_layouts.log 2>&1 & derivatives=$$!; \
 	    status=0; $(MAKE) gds eco-gds eco-synth spare-gds fix-gds fix-synth || status=$$?; \
 	    wait $$derivatives || status=$$?; \
 	    test $$status -eq 0
@@ -435,16 +438,18 @@ kvg-checks:
 # The test command of continuous integration
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# The steps run in three lanes side by side, one for release 1.2 and its ECOs and one for each
-# derivative, since their layouts share nothing, each step after the one before it in its lane. The
+# The steps run in four lanes side by side, one for release 1.2 and its ECOs, one for each
+# derivative and one for release 3.1's sources, since they share nothing, each step after the one
+# before it in its lane. The
 # pin comparison reads the layouts of two lanes, so it runs after them. Each lane writes its output
 # to build/test_LANE.log, which the test command prints.
-TEST_LANES := main grade compact
+TEST_LANES := main grade compact eco31
 TEST_STEPS_main := function eco-function fix-function reset-x reset-x-fails check-floorplan-fails place check-floorplan bus-plan \
     check-bus-plan-fails scan-shift scan-shift-fails reset-x-synth equiv early
 TEST_STEPS_grade := grade-function grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-scan-shift grade-equiv grade-early
 TEST_STEPS_compact := compact-lock compact-place compact-check-floorplan compact-check-floorplan-fails compact-check-bus-plan compact-scan-shift \
     compact-equiv compact-early
+TEST_STEPS_eco31 := compact-eco-function reset-crossing reset-crossing-fails compact-eco-synth compact-eco-equiv compact-eco-early
 TEST_STEPS_after := grade-pins-placed grade-pins-fails
 TEST_STEPS := $(foreach lane,$(TEST_LANES) after,$(TEST_STEPS_$(lane)))
 

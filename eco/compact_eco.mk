@@ -18,7 +18,8 @@ ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(COMPACT_DIR) $(COMPACT_ECO_DI
 
 .PHONY: compact-eco-src compact-eco-synth compact-eco-function compact-eco-layout compact-eco-gds compact-eco-signoff compact-eco-signoff-run \
     compact-eco-checks compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
-    compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails compact-eco-handoff compact-eco-picture
+    compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails compact-eco-handoff compact-eco-picture compact-eco-pins-routed compact-eco-pins \
+    compact-eco-equiv compact-eco-early compact-eco-ends-before reset-crossing reset-crossing-fails
 
 # Patched copy of release 3.0
 compact-eco-src: $(COMPACT_ECO_DIR)/design.json
@@ -49,6 +50,38 @@ $(COMPACT_ECO_DIR)/synth.v: $(COMPACT_ECO_DIR)/synth.inputs
 	printf '%s\n' $(COMPACT_ECO_RTL_FILES) > $(COMPACT_ECO_DIR)/rtl.f
 	$(SYNTH_RUN) $(COMPACT_ECO_DIR) $(COMPACT_ECO_DIR)/rtl.f $(COMPACT_SDC)_func.sdc 2>&1 | tee $(COMPACT_ECO_DIR)/logs/synth.log
 	test -s $@
+
+# The patched RTL's synthesis proved equal to it, and its constraints held to
+# the limits on that netlist, in continuous integration
+compact-eco-equiv: $(COMPACT_ECO_DIR)/synth.v
+	$(COMPACT_ECO_SUBMAKE) $(COMPACT_ECO_DIR)/equivalence/synth.pass
+
+compact-eco-early: $(COMPACT_ECO_DIR)/synth.v
+	signoff run $(COMPACT_ECO_CONFIG) -D build_dir=$(COMPACT_ECO_DIR) -D base_dir=$(COMPACT_DIR) --early $(COMPACT_ECO_DIR)/synth.v \
+	    --out $(COMPACT_ECO_SIGNOFF_OUT)/early -j 8
+
+# Reset-domain crossings: each reset alone at every phase of each handshake,
+# at pclk 100 and 80 MHz. Release 3.1 must pass, and release 3.0 must fail in
+# each of its four cases.
+RESET_CROSSING_DIR := $(COMPACT_ECO_DIR)/reset_crossing
+
+reset-crossing: $(COMPACT_ECO_DIR)/design.json
+	@mkdir -p $(RESET_CROSSING_DIR)
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_crossing.py --rtl-dir $(COMPACT_ECO_SRC)/rtl --work $(RESET_CROSSING_DIR)/release_3_1 \
+	    2>&1 | tee $(RESET_CROSSING_DIR)/release_3_1.log
+
+# Release 3.0's RTL is patched into a folder of its own, so that this check
+# can run beside the derivative's steps in continuous integration.
+reset-crossing-fails:
+	rm -rf $(RESET_CROSSING_DIR)/src_3_0
+	mkdir -p $(RESET_CROSSING_DIR)/src_3_0
+	cp -r rtl $(RESET_CROSSING_DIR)/src_3_0/
+	for patch in $(filter eco/rtl%,$(COMPACT_PATCHES)); do patch -p1 --no-backup-if-mismatch -d $(RESET_CROSSING_DIR)/src_3_0 < $$patch; done
+	! SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_crossing.py --rtl-dir $(RESET_CROSSING_DIR)/src_3_0/rtl --work $(RESET_CROSSING_DIR)/release_3_0 \
+	    > $(RESET_CROSSING_DIR)/release_3_0.log 2>&1
+	for case in report_rst_n count_rst_n base_presetn report_presetn; do grep -q "^case $$case FAIL" $(RESET_CROSSING_DIR)/release_3_0.log; done
+	grep -qx 'reset crossing: 1 passed, 4 failed' $(RESET_CROSSING_DIR)/release_3_0.log
+	@echo "reset crossing check rejects release 3.0 in each of its four cases ($$(tail -1 $(RESET_CROSSING_DIR)/release_3_0.log))"
 
 # The patched testbench on the patched RTL
 compact-eco-function: $(COMPACT_ECO_DIR)/design.json
@@ -97,8 +130,8 @@ compact-eco-signoff-run: $(COMPACT_ECO_DIR)/design.json $(COMPACT_ECO_DIR)/synth
 	signoff run $(COMPACT_ECO_CONFIG) -D build_dir=$(COMPACT_ECO_DIR) -D base_dir=$(COMPACT_DIR) -j 8 $(SIGNOFF_FLAGS) \
 	    --out $(COMPACT_ECO_SIGNOFF_OUT)/kvg | tee $(COMPACT_ECO_DIR)/logs/signoff.log
 
-compact-eco-checks: compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
-    compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails
+compact-eco-checks: compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-pins-routed \
+    compact-eco-hold-compare compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails
 
 compact-eco-scan-shift: $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt
 	@mkdir -p $(COMPACT_ECO_DIR)/simchk
@@ -141,8 +174,22 @@ compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
 	grep -q '^eco_mutant_survivor survived: every bench run passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
 	@echo "mutant check reports the comment-only mutant as a survivor"
 
+# The changed ends of the fix as they were on the derivative, for the run record
+compact-eco-ends-before: $(COMPACT_ECO_DIR)/final.odb
+	BUILD_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) ENDS=$(COMPACT_ECO_DIR)/reports/metal_ends.txt \
+	    ENDS_OUT=$(COMPACT_ECO_DIR)/reports/ends_before.txt $(PNR_RUN) flow/ends_report.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/ends_before.log
+
 # Hand-off views of release 3.1, read back and compared with the block
 compact-eco-handoff: $(COMPACT_ECO_DIR)/final.gds
 	$(COMPACT_ECO_SUBMAKE) handoff handoff-check-fails handoff-compare
+
+# The chip floorplan has taken the abstract of release 3.0, so the outline
+# and every pin of release 3.1 must equal it, in the layout and in the LEF.
+compact-eco-pins-routed: $(COMPACT_ECO_DIR)/final.def
+	python3 flow/compare_pins.py $(COMPACT_DIR)/final.def $(COMPACT_ECO_DIR)/final.def
+
+compact-eco-pins: compact-eco-handoff
+	$(MAKE) compact-handoff
+	python3 flow/compare_pins.py $(COMPACT_DIR)/handoff/kvg.lef $(COMPACT_ECO_DIR)/handoff/kvg.lef
 
 endif

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Runs make jobs from a queue, a few at a time, starting each only when memory allows.
 
-Usage: run_queue.py --most N --stagger S --free-gb G --log-dir DIR JOB...
+Usage: run_queue.py --most N --stagger S --free-gb G [--free-gb-last L] --log-dir DIR JOB...
 
 Each JOB is one or more make goals in one argument ("kvg-signoff-run kvg-checks"), run in order by
 one make whose output goes to DIR/queue_FIRSTGOAL.log. A job starts when fewer than N run, at least
-S seconds have passed since the last start and the machine has at least G GB available. A failed
-job does not stop the others. The exit status is 1 if any job failed.
+S seconds have passed since the last start and the machine has at least G GB available, or L GB for
+the job that would make N run. A failed job does not stop the others. The exit status is 1 if any
+job failed.
 """
 
 import argparse
@@ -35,6 +36,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--most", type=int, required=True)
 parser.add_argument("--stagger", type=float, required=True)
 parser.add_argument("--free-gb", type=float, required=True)
+parser.add_argument("--free-gb-last", type=float)
 parser.add_argument("--log-dir", required=True)
 parser.add_argument("--make", default=os.environ.get("MAKE", "make"))
 parser.add_argument("jobs", nargs="+")
@@ -69,7 +71,10 @@ while waiting or running:
     memory_log.flush()
 
     spaced = last_start is None or time.time() - last_start >= args.stagger
-    if waiting and len(running) < args.most and spaced and free >= args.free_gb:
+    needed = args.free_gb
+    if args.free_gb_last is not None and len(running) == args.most - 1:
+        needed = args.free_gb_last
+    if waiting and len(running) < args.most and spaced and free >= needed:
         job = waiting.pop(0)
         goals = shlex.split(job)
         log = open(os.path.join(args.log_dir, f"queue_{goals[0]}.log"), "w")
