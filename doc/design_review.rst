@@ -13,8 +13,11 @@ limits and the specification (G6 to G13). G14 and G15 were found while the grade
 plan of the compact derivative (specification, section Compact derivative) was checked against the
 released layout's floorplan, channel trial, worst paths and port 3 trial (C1 to C3), and then
 reviewed by a reviewer with no part in it, given the requirements, the derivative's limits and the
-specification (C4 to C9). Every fix below is part of the specification and the interface
-specification.
+specification (C4 to C9). The plan of release 3.1 (specification, section Reset-domain crossings)
+was reviewed by working each reset alone through each handshake edge by edge (D1 to D4), and the
+fix itself by a reviewer with no part in it, given the requirements, the specification and the fix,
+who found the reset-assertion races D5 to D8. Every fix up to D4 is part of the specification and
+the interface specification. The fixes of D5 to D8 are proposals that no release has taken yet.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
@@ -218,10 +221,13 @@ runs included, are recorded in runs/.
        is asynchronous to the ``pclk`` edge that captures it, so STATUS and ERROR_INDEX can take a
        mix of the report's bits and zeros
      - low
-     - None yet. The interface specification says that a cut report arrives whole or not at all, which
-       holds unless the reset lands within a flop's capture window. A fix would keep the held set
-       through ``rst_n``
-     - not tested: the testbench does not place a reset edge inside a capture window
+     - Release 3.1 (metal only, on the routed database of the compact derivative): the held set has
+       no reset and is loaded only as the request rises, and after a core reset the settle count
+       keeps the core from sending for 64 cycles, longer than a capture can still be pending at
+       80 MHz. A fall of ``rst_n`` within the spread of ``core_rst_n`` across the core's flops can
+       still reload it (D5)
+     - ``make reset-crossing`` (its ``rst_n`` rounds on the report), ``core_reset`` with the rounds
+       of release 3.1, and the sign-off of level ``kvg-compact-eco``
    * - G1
      - The grade's limits bound every ``set_max_delay`` at 750 ps. The constraints put 800 ps on both
        crossing directions and on ``rst_n`` and ``presetn``, so a grade that lowers only the
@@ -423,3 +429,106 @@ runs included, are recorded in runs/.
        points are generated for it (``make compact-power-sources``)
      - sign-off's ``ir`` check on ``kvg-compact`` (run 13: 10.2 mV, 1.45%, above the 8.7 mV of the
        plan, with its peak in the east column)
+   * - D1
+     - The first plan of release 3.1 only took the reset off the held totals. The core raises the
+       acknowledge at 0 ns on held totals of 0x1234, and the APB side is due to take them at its
+       ``pclk`` edge at 25 ns. ``rst_n`` low from 20.9 to 21.2 ns clears the acknowledge, the APB
+       request stays high, and the core reloads the held totals with its cleared totals at edge 5
+       after the release, at 25.0 ns, the very edge that takes the copy. TILES_FETCHED can then read
+       a value that the core never held
+     - high
+     - Release 3.1: the held totals have no reset, and after a core reset ``count_sync`` neither
+       loads nor acknowledges until the settle count has run out. The held totals then keep their
+       value for at least 53.3 ns after the fall, while a pending take comes within three ``pclk``
+       periods (37.5 ns at 80 MHz)
+     - ``make reset-crossing`` (its ``rst_n`` rounds on the counter copies), ``core_reset`` with the
+       rounds of release 3.1, and the sign-off of level ``kvg-compact-eco``
+   * - D2
+     - The first plan let ``presetn`` alone keep BASE, which then had no reset at all. After
+       power-up a read of BASE returns X, and an enable without a BASE write drives X on
+       ``m_axi_araddr[39:12]``
+     - medium
+     - BASE keeps its reset value of 0, and ``presetn`` clears it one ``pclk`` edge after it clears
+       the enable (``reset_seen``)
+     - ``make reset-crossing`` (its power-up round reads BASE in four states), and
+       ``make compact-eco-reset-x`` and ``make compact-eco-reset-x-netlist`` for the control outputs
+       after both resets on the patched RTL and netlist. Neither of these two reads BASE
+   * - D3
+     - The plan placed the BASE window at the enable write, where the entry follows within three
+       ``clk`` cycles and BASE cannot change before the next ``pclk`` edge. The real window is the
+       end of a drain. Software has cleared CTRL.enable, rewritten BASE and set the enable again, and
+       ``presetn`` falls 1.5 ns before the ``clk`` edge at which the core becomes idle, with a ``pclk``
+       edge at that instant. The entry captures BASE as it is cleared, and the words taken before the
+       core sees the enable fall are fetched from a mix of BASE and 0. A test built to the first
+       wording passes on release 3.0
+     - medium
+     - Release 3.1 clears BASE at the second ``pclk`` edge of the reset, at least one ``pclk``
+       period after ``presetn``, and the core sees the enable fall within three ``clk`` edges. The specification
+       describes the drain case, and the integration notes give the rule for releases up to 3.0
+     - ``make reset-crossing`` (its BASE rounds place ``presetn`` against the end of a drain with
+       CTRL.enable at 1), ``apb_reset`` with the rounds of release 3.1, and the sign-off of level
+       ``kvg-compact-eco``
+   * - D4
+     - The APB side captures a report at edge P and raises the acknowledge. ``presetn`` falls before
+       P + 1, so STATUS and ERROR_INDEX do not take the report, while the acknowledge has been high
+       for 10 ns and the core drops it. The report never appears after the release, and the window is
+       one ``pclk`` period in every report
+     - medium
+     - Release 3.1: the acknowledge rises at the edge at which STATUS takes the report, and the APB
+       side does not capture again while ``event_valid`` is high. A report cut before that edge
+       still has its request standing and is taken again after the release. Only the APB reset's
+       skew between the acknowledge and STATUS at that edge is left (D8)
+     - ``make reset-crossing`` (its ``presetn`` rounds on the report) and ``apb_reset`` with the
+       rounds of release 3.1
+   * - D5
+     - A report is in flight at 80 MHz (SLVERR at tile 0x0AAA), the APB side's synchronized request
+       is high, and an early RLAST at 0x0BBB waits in the pending set. ``rst_n`` falls 50 ps before a
+       ``clk`` edge and clears the request there, while ``core_rst_n`` reaches the settle count and
+       the pending set 150 ps later, so they keep their values at that edge. At the next edge the core
+       sees the request low, the settle count run out and no acknowledge, and sends. The held set is
+       reloaded one core cycle after the fall, and the APB side takes the early RLAST at 0x0BBB in
+       place of the report in flight. If that edge falls in the capture window, STATUS and
+       ERROR_INDEX take a mix of the two
+     - low
+     - A flop without reset that follows the request holds ``send`` off for one edge after the
+       request falls, so ``send`` never sees a request cleared by a reset that the settle count
+       missed. It takes one spare flop and one gate. With the same skew the APB side then takes the
+       report in flight
+     - none yet. An RTL run gives every flop the reset at the same instant, so only a run with the
+       reset's arrival skewed can show it
+   * - D6
+     - A second ``rst_n`` falls 50 ps before edge 67 of a first, the edge at which the core loads the
+       held totals for the waiting APB request and raises the acknowledge. The load enable contains
+       ``core_rst_n``, so flops that see the reset first keep their bits, while the acknowledge, which
+       the reset reaches 150 ps later, still rises for one core cycle. A ``pclk`` edge 0.4 ns later
+       catches it, and HITS reads 0x00002345 for 60 ns, neither the 0x00012345 held before the first
+       reset nor the 0x00000002 after it
+     - low
+     - The held totals load on registered terms only, without ``core_rst_n``. A flop without reset
+       that follows the acknowledge holds the load off for one edge after the acknowledge falls, so
+       a reset that clears the acknowledge before the settle count cannot let a load in while a take
+       is pending. With the same skew HITS then reads 0x00000002
+     - none yet, for the reason given under D5
+   * - D7
+     - ``presetn`` pulses low for 100 ps, ending 50 ps before a ``pclk`` edge. The synchronizer output
+       stays low through that edge and the next, but it reaches ``reset_seen`` 200 ps after the fall,
+       so ``reset_seen`` misses the first edge and is set only at the second, where BASE already needs
+       it. BASE is never cleared and reads 0x1234567 after the release instead of 0. Release 3.0
+       clears it at the second edge
+     - low
+     - BASE clears at every edge at which ``reset_seen`` is set, whatever the reset's level. That is
+       one edge after the first edge that sees the reset, at least one ``pclk`` period after the enable
+       fell, and in this case edge 3 after the release, before a write can complete at edge 4. The
+       interface specification then gives edge 3 as the latest
+     - none yet, for the reason given under D5
+   * - D8
+     - ``presetn`` falls 50 ps before the ``pclk`` edge at which STATUS takes a report, and the APB
+       reset reaches the acknowledge 150 ps later than STATUS. STATUS is cleared at that edge while
+       the acknowledge rises, the core drops the report, and it never appears after the release.
+       This is the skew that the specification leaves of D4
+     - low
+     - The acknowledge rises one ``pclk`` edge after STATUS has taken the report. A flop ``taken``
+       follows ``event_valid``, and the APB side does not capture while it is set. A race at the
+       acknowledge's edge then meets a report that is already in STATUS, which ``presetn`` clears as
+       it clears every report there. With the same skew the report arrives after the release
+     - none yet, for the reason given under D5

@@ -1333,7 +1333,7 @@ holds it.
   only at the second edge in a row at which it is.
   BASE keeps its reset value of 0, so it is never unknown after power-up (design review, D2). Even a
   ``presetn`` pulse shorter than a ``pclk`` cycle holds the APB side in reset for two edges, so BASE
-  is always 0 after the release.
+  is 0 after the release, unless the pulse reaches ``reset_seen`` an edge late (D7, below).
 - The APB side raises the acknowledge at the edge at which STATUS and ERROR_INDEX take the report
   (``event_valid`` high), not at the capture, and it does not capture again while ``event_valid`` is
   high. A report that ``presetn`` cuts before that edge still has its request standing, so the APB
@@ -1359,7 +1359,17 @@ after it.
 The acknowledge and STATUS now change at the same ``pclk`` edge and take the APB reset at that edge.
 Since ``presetn`` is asserted asynchronously, a fall within the skew of the APB reset between those
 flops can still split them there, so that STATUS stays clear while the acknowledge rises. Only that
-skew is left of the D4 window.
+skew is left of the D4 window (design review, D8).
+
+The same kind of race is left in three more places, each a reset whose fall reaches the flops of one
+handshake at different edges. A core reset that clears the request one edge before it reaches the
+settle count lets the core send the next report from the pending set, so the APB side can take that
+report in place of the one in flight, or a mix of both (D5). A second core reset at edge 67 of a
+first can stop some held totals from loading while the acknowledge still rises, so one copy can be a
+value the core never held (D6). A ``presetn`` pulse shorter than the reset tree's spread can reach
+``reset_seen`` one edge late and leave BASE uncleared (D7). Each needs a fall within about 200 ps of
+a clock edge, and release 3.1 leaves all four open. The design review gives the fix proposed for
+each.
 
 Release 3.1 is made as an ECO on the routed database of release 3.0, because the compact derivative
 is the block of the next chip. Its level is ``kvg-compact-eco`` (``signoff/kvg_compact_eco.toml``,
