@@ -5,7 +5,7 @@
 
 COMPACT_ECO_DIR := build/kvg_compact_eco
 COMPACT_ECO_SRC := $(COMPACT_ECO_DIR)/src
-COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch $(wildcard eco/tb_3_1.patch)
+COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch eco/tb_3_1.patch
 COMPACT_ECO_CONFIG := signoff/kvg_compact_eco.toml
 COMPACT_ECO_SIGNOFF_OUT := $(COMPACT_ECO_DIR)/signoff
 COMPACT_ECO_RTL_FILES = $(patsubst rtl/%,$(COMPACT_ECO_SRC)/rtl/%,$(RTL_FILES))
@@ -153,7 +153,7 @@ compact-eco-check-routed: $(COMPACT_ECO_DIR)/final.def
 	KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) python3 flow/check_floorplan.py --routed --spares $(COMPACT_DIR)/spares.tsv $(COMPACT_ECO_DIR)/final.def
 
 compact-eco-hold-compare: $(COMPACT_ECO_DIR)/final.odb
-	$(COMPACT_ECO_SUBMAKE) hold-report hold-compare
+	$(COMPACT_ECO_SUBMAKE) hold-compare
 
 compact-eco-path-report: $(COMPACT_ECO_DIR)/final.odb
 	$(COMPACT_ECO_SUBMAKE) path-report
@@ -164,7 +164,7 @@ compact-eco-bus-plan-routed: $(COMPACT_ECO_DIR)/final.odb
 # Mutants of the changed logic: each must fail the fix's testbench. The check
 # must also report a mutant that changes only a comment as a survivor.
 COMPACT_ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_3_1_mutants/*.patch))
-COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) --design $(COMPACT_ECO_DIR)/design.json --config $(COMPACT_ECO_CONFIG)
+COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) $(addprefix --run ,$(COMPACT_BENCH_RUNS)) --config $(COMPACT_ECO_CONFIG)
 
 compact-eco-mutants: $(COMPACT_ECO_DIR)/design.json
 	python3 tests/eco_mutants.py $(COMPACT_ECO_MUTANTS) $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants 2>&1 | tee $(COMPACT_ECO_DIR)/logs/mutants.log
