@@ -14,7 +14,19 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH_LINE = re.compile(r"^(PASS|FAIL|ERROR)\s+bench\s")
 
 
-def run_mutant(patch, source, design, runs, work, config, jobs):
+def run_crossing(folder):
+    """The reset crossing check on the mutant's RTL: its failing case lines, or None if it passed."""
+    result = subprocess.run([sys.executable, str(ROOT / "tests/reset_crossing.py"), "--rtl-dir", str(folder / "src/rtl"),
+                             "--work", str(folder / "reset_crossing")], cwd=ROOT, capture_output=True, text=True)
+    (folder / "reset_crossing.log").write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    if result.returncode == 0 and lines and lines[-1].endswith(" 0 failed"):
+        return None
+    failed = [line for line in lines if line.startswith("case ") and " FAIL" in line]
+    return failed[0] if failed else f"no case failed but the check ended with exit {result.returncode}; see {folder / 'reset_crossing.log'}"
+
+
+def run_mutant(patch, source, design, runs, work, config, jobs, crossing):
     folder = work / patch.stem
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(source, folder / "src")
@@ -33,6 +45,11 @@ def run_mutant(patch, source, design, runs, work, config, jobs):
     if verdicts == ["FAIL"]:
         failed = [line.strip() for line in result.stdout.splitlines() if line.strip().startswith("fail run/")]
         return patch.stem, "caught", failed[0] if failed else "bench failed"
+    if verdicts == ["PASS"] and crossing:
+        failed = run_crossing(folder)
+        if failed:
+            return patch.stem, "caught", "crossing check: " + failed
+        return patch.stem, "survived", "every bench run and the crossing check passed"
     if verdicts == ["PASS"]:
         return patch.stem, "survived", "every bench run passed"
     return patch.stem, "error", f"no bench verdict (exit {result.returncode}); see {folder / 'signoff.log'}"
@@ -46,6 +63,8 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="a testbench run that the patch adds")
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/kvg_eco.toml")
     parser.add_argument("--work", type=pathlib.Path, required=True)
+    parser.add_argument("--crossing", action="store_true",
+                        help="run the reset crossing check on a mutant that the bench does not catch")
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -54,7 +73,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
         futures = [pool.submit(run_mutant, patch.absolute(), args.source.absolute(), args.design.absolute(), args.run, work,
-                               args.config.absolute(), args.jobs) for patch in sorted(args.mutants)]
+                               args.config.absolute(), args.jobs, args.crossing) for patch in sorted(args.mutants)]
         results = [future.result() for future in futures]
 
     for name, verdict, detail in results:
