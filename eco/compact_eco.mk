@@ -161,17 +161,18 @@ compact-eco-path-report: $(COMPACT_ECO_DIR)/final.odb
 compact-eco-bus-plan-routed: $(COMPACT_ECO_DIR)/final.odb
 	$(COMPACT_ECO_SUBMAKE) check-bus-plan-routed
 
-# Mutants of the changed logic: each must fail the fix's testbench. The check
-# must also report a mutant that changes only a comment as a survivor.
+# Mutants of the changed logic: each must fail the fix's testbench or, where a
+# zero-delay bench cannot show it, the crossing check. The check must also
+# report a mutant that changes only a comment as a survivor.
 COMPACT_ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_3_1_mutants/*.patch))
-COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) $(addprefix --run ,$(COMPACT_BENCH_RUNS)) --config $(COMPACT_ECO_CONFIG)
+COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) $(addprefix --run ,$(COMPACT_BENCH_RUNS)) --config $(COMPACT_ECO_CONFIG) --crossing
 
 compact-eco-mutants: $(COMPACT_ECO_DIR)/design.json
-	python3 tests/eco_mutants.py $(COMPACT_ECO_MUTANTS) $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants 2>&1 | tee $(COMPACT_ECO_DIR)/logs/mutants.log
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/eco_mutants.py $(COMPACT_ECO_MUTANTS) $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants 2>&1 | tee $(COMPACT_ECO_DIR)/logs/mutants.log
 
 compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
-	! python3 tests/eco_mutants.py tests/cases/eco_mutant_survivor.patch $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants_bad > $(COMPACT_ECO_DIR)/logs/mutants_bad.log 2>&1
-	grep -q '^eco_mutant_survivor survived: every bench run passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
+	! SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/eco_mutants.py tests/cases/eco_mutant_survivor.patch $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants_bad > $(COMPACT_ECO_DIR)/logs/mutants_bad.log 2>&1
+	grep -q '^eco_mutant_survivor survived: every bench run and the crossing check passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
 	@echo "mutant check reports the comment-only mutant as a survivor"
 
 # The changed ends of the fix as they were on the derivative, for the run record
@@ -191,5 +192,14 @@ compact-eco-pins-routed: $(COMPACT_ECO_DIR)/final.def
 compact-eco-pins: compact-eco-handoff
 	$(MAKE) compact-handoff
 	python3 flow/compare_pins.py $(COMPACT_DIR)/handoff/kvg.lef $(COMPACT_ECO_DIR)/handoff/kvg.lef
+
+# The spares of the derivative, used and left, on its routed layout. The
+# picture in runs/ is the drawing cut to 32 colors.
+compact-eco-picture: $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/spares_used.tsv flow/picture_spares.tcl
+	@mkdir -p $(COMPACT_ECO_DIR)/pictures
+	rm -f $(COMPACT_ECO_DIR)/pictures/kvg_spares.png
+	BUILD_DIR=$(COMPACT_ECO_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) SPARES=$(COMPACT_DIR)/spares.tsv SPARES_USED=$(COMPACT_ECO_DIR)/spares_used.tsv \
+	    PICTURE=$(COMPACT_ECO_DIR)/pictures/kvg_spares.png PICTURE_LABEL="$(PICTURE_LABEL)" $(PICTURE_RUN) flow/picture_spares.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/picture_spares.log
+	convert $(COMPACT_ECO_DIR)/pictures/kvg_spares.png -colors 32 runs/kvg_compact_eco_spares.png
 
 endif
