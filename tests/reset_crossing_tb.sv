@@ -265,6 +265,12 @@ module reset_crossing_tb;
   int apb_release_edges = -1;
   bit core_live;
 
+  // Counter copy across rst_n
+  bit settle_check;
+  bit settle_holding;
+  longint settle_first_edge;
+  logic [63:0] settle_totals;
+
   // Sequencer, router and arrays
   typedef struct {
     logic [27:0] page;
@@ -525,7 +531,31 @@ module reset_crossing_tb;
                                   dut.control.fetch.tile_base, entry_expected), BASE);
       end
     end
+    if (settle_holding && clk_index >= settle_first_edge) check_settle();
   end
+
+  // From the first core edge of a reset through edge 66 after its release, the acknowledge stays
+  // low and the held totals keep the value they had when rst_n fell. Only the first fault of a
+  // reset is reported, since the rest follow from it.
+  function automatic void check_settle();
+    logic [63:0] totals;
+    string at_edge;
+    if (release_edges >= 67) begin
+      settle_holding = 1'b0;
+      return;
+    end
+    totals = {dut.count_sync.held_tiles_fetched, dut.count_sync.held_hits};
+    at_edge = release_edges > 0 ? $sformatf("at clk edge %0d after rst_n rose", release_edges) : "at a clk edge in reset";
+    if (dut.count_sync.acknowledge !== 1'b0) begin
+      fail("outcome", $sformatf("count_sync.acknowledge %b %s, before edge 67 (request_sync %b, event_sync.settle_count %0d)",
+                                dut.count_sync.acknowledge, at_edge, dut.count_sync.request_sync, dut.event_sync.settle_count), COUNT);
+      settle_holding = 1'b0;
+    end else if (totals !== settle_totals) begin
+      fail("outcome", $sformatf("%s went from %0d and %0d to %0d and %0d %s, before edge 67", crossing_name(COUNT),
+                                settle_totals[63:32], settle_totals[31:0], totals[63:32], totals[31:0], at_edge), COUNT);
+      settle_holding = 1'b0;
+    end
+  endfunction
 
   task automatic take_word();
     word_taken = 1'b0;
@@ -674,6 +704,11 @@ module reset_crossing_tb;
     allowed_pages.delete();
     tile_previous = -1;
     foreach (reports[number]) if (reports[number].state == SENT) reports[number].state = CUT;
+    if (settle_check) begin
+      settle_holding = 1'b1;
+      settle_first_edge = clk_index + 1;
+      settle_totals = {dut.count_sync.held_tiles_fetched, dut.count_sync.held_hits};
+    end
     #0.01;
     if (idx_ready !== 1'b0 || m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0 || cons_valid !== 4'b0000 ||
         cons_last !== 4'b0000 || cons_error !== 4'b0000) begin
@@ -1219,11 +1254,13 @@ module reset_crossing_tb;
     fine_rounds = PHASES * (FINE_LAST - FINE_FIRST + 1);
     coarse_rounds = $rtoi($ceil(5.2 * pclk_ns / CLK_NS));
     start_traffic(28'h0100000, 1'b1);
+    settle_check = crossing == COUNT;
     for (int index = 0; index < fine_rounds + coarse_rounds; index++) begin
       start_round(index + 1);
       core_reset_round(crossing, index, fine_rounds);
       end_round();
     end
+    settle_check = 1'b0;
     start_round(0);
     finish_traffic();
   endtask
