@@ -19,4 +19,6 @@ and pins, and again at 1.2 GHz as a compact derivative in a die 11.3% smaller.
   slack.
 - `Bus plan of the compact derivative <bus_plan_compact.rst>`_: the same buses with the
   derivative's layers and slack.
+- `Bus plan of release 3.1 <bus_plan_compact_eco.rst>`_: the derivative's buses with the slack of
+  release 3.1.
 - `Status <status.rst>`_: what is signed off and what is open for each layout.

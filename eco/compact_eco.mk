@@ -9,7 +9,8 @@ COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch eco/tb_3_1.patch
 COMPACT_ECO_CONFIG := signoff/kvg_compact_eco.toml
 COMPACT_ECO_SIGNOFF_OUT := $(COMPACT_ECO_DIR)/signoff
 COMPACT_ECO_RTL_FILES = $(patsubst rtl/%,$(COMPACT_ECO_SRC)/rtl/%,$(RTL_FILES))
-COMPACT_ECO_SUBMAKE = $(MAKE) BUILD_DIR=$(COMPACT_ECO_DIR) BUS_PLAN_DOC=$(COMPACT_BUS_PLAN) DESIGN_JSON=$(COMPACT_ECO_DIR)/design.json \
+COMPACT_ECO_BUS_PLAN := doc/bus_plan_compact_eco.rst
+COMPACT_ECO_SUBMAKE = $(MAKE) BUILD_DIR=$(COMPACT_ECO_DIR) BUS_PLAN_DOC=$(COMPACT_ECO_BUS_PLAN) DESIGN_JSON=$(COMPACT_ECO_DIR)/design.json \
     SIGNOFF_CONFIG=$(COMPACT_ECO_CONFIG) SYNTH_SDC=$(COMPACT_SDC)_func.sdc CONSTRAINTS='$(COMPACT_CONSTRAINTS)' \
     KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) GRADE_FLOW_INPUTS='$(COMPACT_FLOW_INPUTS)' SIMCHK_DIR=$(COMPACT_ECO_DIR)/simchk \
     POWER_SOURCES=$(COMPACT_POWER_SOURCES) $(foreach file,final.odb final.def final.v final.gds synth.v,-o $(COMPACT_ECO_DIR)/$(file))
@@ -19,7 +20,7 @@ ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(COMPACT_DIR) $(COMPACT_ECO_DI
 .PHONY: compact-eco-src compact-eco-synth compact-eco-function compact-eco-layout compact-eco-gds compact-eco-signoff compact-eco-signoff-run \
     compact-eco-checks compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
     compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails compact-eco-handoff compact-eco-picture compact-eco-pins-routed compact-eco-pins \
-    compact-eco-equiv compact-eco-early compact-eco-ends-before reset-crossing reset-crossing-fails
+    compact-eco-equiv compact-eco-early compact-eco-ends-before reset-crossing reset-crossing-fails compact-eco-bus-plan
 
 # Patched copy of release 3.0
 compact-eco-src: $(COMPACT_ECO_DIR)/design.json
@@ -179,6 +180,11 @@ compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
 compact-eco-ends-before: $(COMPACT_ECO_DIR)/final.odb
 	BUILD_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) ENDS=$(COMPACT_ECO_DIR)/reports/metal_ends.txt \
 	    ENDS_OUT=$(COMPACT_ECO_DIR)/reports/ends_before.txt $(PNR_RUN) flow/ends_report.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/ends_before.log
+
+# The bus plan's table of release 3.1 from its layout and sign-off run (rewrites $(COMPACT_ECO_BUS_PLAN))
+compact-eco-bus-plan: $(COMPACT_ECO_DIR)/final.odb
+	$(COMPACT_ECO_SUBMAKE) bus-plan-routed BUS_PLAN_RUN='release 3.1 in $(COMPACT_ECO_DIR) and its sign-off run' \
+	    BUS_PLAN_BENCH='$(COMPACT_ECO_SIGNOFF_OUT)/kvg/bench/run.test=workload,period_ns=$(COMPACT_PERIOD_NS).log'
 
 # Hand-off views of release 3.1, read back and compared with the block
 compact-eco-handoff: $(COMPACT_ECO_DIR)/final.gds
