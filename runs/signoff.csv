@@ -68,6 +68,29 @@ kvg-compact,setup_slack_ns,0.057564
 kvg-compact,synth_cells,41299
 kvg-compact,timed_endpoints,56282
 kvg-compact,wire_length_um,774090
+kvg-compact-eco,bench_cycles,13643
+kvg-compact-eco,bench_port0_latency_cycles,6
+kvg-compact-eco,bench_port1_latency_cycles,6
+kvg-compact-eco,bench_port2_latency_cycles,6
+kvg-compact-eco,bench_port3_latency_cycles,6
+kvg-compact-eco,bench_port_rate_beats_per_cycle,1
+kvg-compact-eco,bench_slot_recycle_cycles,1
+kvg-compact-eco,bench_tile_interval_cycles,64
+kvg-compact-eco,cell_area_um2,7941.64
+kvg-compact-eco,core_area_um2,47701.1
+kvg-compact-eco,die_area_um2,49726
+kvg-compact-eco,die_aspect,2
+kvg-compact-eco,excepted_endpoints,584
+kvg-compact-eco,exceptions,8
+kvg-compact-eco,hold_slack_ns,0.000738
+kvg-compact-eco,max_delays_ns,0.8
+kvg-compact-eco,period_ns,0.8333
+kvg-compact-eco,port_latency_spread_cycles,0
+kvg-compact-eco,power_mw,147.763
+kvg-compact-eco,setup_slack_ns,0.058127
+kvg-compact-eco,synth_cells,41234
+kvg-compact-eco,timed_endpoints,56286
+kvg-compact-eco,wire_length_um,774383
 kvg-eco,bench_cycles,13643
 kvg-eco,bench_port0_latency_cycles,6
 kvg-eco,bench_port1_latency_cycles,6
