@@ -394,3 +394,33 @@ run.
      - 0
      - 7,942 (compact)
      - 49,182 (compact)
+   * - Crossing fix of release 3.1, metal only (``release_3_1_eco.rst``)
+     - 08ec113
+     - routed, nine spares, no base-layer change
+     - +321 (changed ends)
+     - 0
+     - +16.6 (changed ends)
+     - 0
+     - 0
+     - 7,942
+     - 49,182
+   * - Run 14, release 3.1 (``release_3_1_eco.rst``)
+     - 08ec113
+     - SIGNOFF FAIL kvg-compact-eco, record only (no row yet)
+     - +58.1
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 7,942
+     - 49,182
+   * - Run 15, release 3.1 recorded (``release_3_1_eco.rst``)
+     - 08ec113, bench of 94e73b8
+     - SIGNOFF PASS kvg-compact-eco
+     - +58.1
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 7,942
+     - 49,182

@@ -193,7 +193,10 @@ reset check 34 of 34 on the patched RTL and on the netlist, the routed floorplan
 15, the pins against release 3.0, and 16 of 16 mutants of the changed logic caught (12 by the bench,
 ``copy_reset_added``, ``held_reset_added``, ``copy_load_unsettled`` and
 ``copy_acknowledge_unsettled`` by the crossing check, the last once it asserted that the
-acknowledge stays low until edge 67), with the comment-only mutant reported as a survivor. The
+acknowledge stays low until edge 67), with the comment-only mutant reported as a survivor. The hold comparison finds the flow's
+extraction +0.13 to +4.77 ps above sign-off at sign-off's 20 worst fast-corner ends, the path
+report agrees with sign-off within 0.16 ps in every mode and corner, and the bus plan of release 3.1
+holds 159 of 159 rows. The
 hand-off views agree with the block within 1.21 ps at SS and 0.65 ps at FF, in both modes.
 
 What was not run
