@@ -143,10 +143,17 @@ Open for the derivative, none of them a sign-off item:
 Release 3.1
 -----------
 
-Release 3.1 (``kvg-compact-eco``) is in progress. It is the reset-domain crossing fix, made in
-metal only on the routed database of release 3.0, with its RTL change in eco/rtl_3_1.patch
-(specification, section Reset-domain crossings). Its sign-off is running, and no run of it is
-recorded yet.
+Release 3.1 (``kvg-compact-eco``) is the reset-domain crossing fix, made in metal only on the routed
+database of release 3.0, with its RTL change in eco/rtl_3_1.patch (specification, section
+Reset-domain crossings). It is signed off on its layout but not yet released: run 15 gave SIGNOFF
+PASS kvg-compact-eco with ``--record`` on the layout of commit 08ec113 (nine spares, no change of the
+base layers), and the release run of all seven layouts on a clean clone has not been made. Our own
+checks pass on it: scan shift through all 16 chains, the four-state reset check on the patched RTL
+and on the layout's netlist, the routed floorplan with the spares used and left, the outline and
+every pin against release 3.0 in the layout and in the hand-off LEF, the hold comparison, the path
+report, the bus plan's routed check, 16 of 16 mutants of the changed logic caught by the bench or
+the crossing check, and the crossing check itself, which fails release 3.0 in each of its four
+cases. The hand-off views of release 3.1 agree with the block within 1.21 ps (runs/release_3_1_eco.rst).
 
 It closes four cases that stay open in releases 1.2, 2.0 and 3.0, whose RTL is not changed. Each
 needs one reset without the other, and the integration notes (section Resets and credits) give the
@@ -164,5 +171,14 @@ rule for each:
   (D4). The rule is that of D3, after which only a stray beat or credit overflow report can still be
   lost this way.
 
-None of the four is tested on those releases yet. The crossing tests of release 3.1 must show each
-of them on the RTL of release 3.0.
+The crossing check (``make reset-crossing-fails``) shows the four cases on the RTL of release 3.0 in
+every CI run. Open in release 3.1:
+
+- Four reset-assertion races (design review D5 to D8): a reset whose fall reaches the flops of one
+  handshake at different clock edges can still swap or mix a report, give one counter copy that the
+  core never held, leave BASE uncleared after a very short ``presetn``, or lose a report cut in the
+  ``pclk`` cycle in which STATUS takes it. Each needs a fall within about 200 ps of a clock edge.
+  The design review proposes a fix for each, and no test covers them, since an RTL simulation resets
+  every flop at once.
+- Hold is +0.7 ps at FF, the derivative's own path, which the fix does not touch.
+- The window's ``kept + 1`` mutant survives sign-off's draw here too, as in every level.

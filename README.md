@@ -6,8 +6,9 @@ tile from one HBM3E channel over AXI4, holds up to 16 tiles in an SRAM slot buff
 every tile to the four query-tile matrix arrays that asked for it, under tile credits. One instance
 is implemented flat in ASAP7 with 18 SRAM macros and about 49,000 cells, and the chip carries 32 of
 them. Release 1.2 is the block at 1.2 GHz, release 2.0 adds a 1300 MHz grade in the same die and
-pins, and the compact derivative puts the function of release 1.2 at 1.2 GHz into a die 11.3%
-smaller.
+pins, and the compact derivative (release 3.0) puts the function of release 1.2 at 1.2 GHz into a
+die 11.3% smaller. Release 3.1 fixes the derivative's reset-domain crossings in metal only on its
+routed database.
 
 ![Compact derivative, placed, by unit](runs/kvg_compact_placed.png)
 
@@ -29,6 +30,7 @@ Clones carry no tags, so each release is named by its commit.
 | 1.2 | 545eee2 | `build/kvg_spare` and `build/kvg_fix`, spare cells and a metal-only fix on 1.1 | 23 spare groups; a short `rst_n` loses no error report ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 2.0 | ceac056 | `build/kvg_1300`, the RTL of 1.2 again at 769.2 ps, same die and pins | the 1300 MHz grade `kvg-1300` ([runs/release_2_0.rst](runs/release_2_0.rst)) |
 | 3.0 | 8b3230d | `build/kvg_compact`, the RTL of 1.2 again at 833.3 ps in a 315.36 x 157.68 um die | the compact derivative `kvg-compact` ([runs/release_3_0.rst](runs/release_3_0.rst)) |
+| 3.1 | not yet made | `build/kvg_compact_eco`, metal-only ECO on 3.0 | reset-domain crossings: each reset alone leaves every crossing whole (`kvg-compact-eco`, [runs/release_3_1_eco.rst](runs/release_3_1_eco.rst)) |
 
 ## Targets and results
 
@@ -58,6 +60,10 @@ only in the period, the bounds and the outline.
 | Spare cells: nearest group to every control register | 23 groups, within 40 um | 37.5 um | 35.4 um | 28.7 um |
 | Power on the workload (estimate) | none | 144.3 mW | 158.2 mW | 147.8 mW |
 
+Release 3.1 (sign-off run 15, the fix of commit 08ec113 on the layout of run 13) has every figure
+of the compact derivative but setup, +58.1 ps, and keeps its outline, pins, cells and places; it
+took nine spares and rerouted 33 nets ([runs/release_3_1_eco.rst](runs/release_3_1_eco.rst)).
+
 Every figure on a macro path, the power and the drop rest on the kit's typical-only SRAM views and
 the specification's estimate of SRAM power, so they are estimates.
 
@@ -80,21 +86,28 @@ the specification's estimate of SRAM power, so they are estimates.
   two register paths; port 3 still crosses the row twice
   ([runs/compact_outline_trials.rst](runs/compact_outline_trials.rst)); the drop of 10.2 mV is above
   the plan's 8.7 mV.
+- **Release 3.1** is signed off on its layout, not released: run 15 gave SIGNOFF PASS
+  `kvg-compact-eco` with `--record`, and our own checks pass, the crossing check among them, which
+  fails release 3.0 in each of its four reset-domain cases and passes 3.1. Open: the release run of
+  all seven layouts on a clean clone has not been made, and the review of the fix found four
+  reset-assertion races (design review D5 to D8) that it leaves open and no test covers.
 
 ## Building and testing
 
 `make test` is the test command, and CI runs its steps one by one (`.ci/run`): sign-off's lock,
 design, bench, coverage and mutant checks, our own reset, scan, floorplan and bus plan checks with
 their failing cases, the flow through placement with equivalence and the early sign-off, for
-release 1.2, the 1300 MHz grade and the compact derivative. The 33 steps took 10 minutes (602 s) on a clean clone of dd0287e with an
-empty `HOME`, beside the last sign-off of the release run of 3.0.
+release 1.2, the 1300 MHz grade and the compact derivative, and the bench, crossing check,
+synthesis, equivalence and early check of release 3.1. The 39 steps took 15 minutes (888 s) on a
+clean clone of 84f15df with an empty `HOME`, beside a sign-off of release 3.1.
 
-`make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds` and
-`make compact-gds` build the six layouts into `build/`, each stage rerun only when the content of
+`make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds`, `make compact-gds`
+and `make compact-eco-gds` build the seven layouts into `build/`, each stage rerun only when the content of
 its inputs changes. `make signoff` builds them all, then signs each off and runs our own checks on
 it (`SIGNOFF_FLAGS` passes `--release` or `--record`). A sign-off needs about 18 GB in its first
-minutes, so a queue runs at most three at once, twelve minutes apart, each only with 24 GB free. `make fix-handoff`, `make grade-handoff` and
-`make compact-handoff` write and read back the hand-off views (GDS, netlist, LEF, SPEF, Liberty by
+minutes, so a queue runs at most three at once, twelve minutes apart, each only with 24 GB free and
+the third only with 30 GB. `make fix-handoff`, `make grade-handoff`,
+`make compact-handoff` and `make compact-eco-handoff` write and read back the hand-off views (GDS, netlist, LEF, SPEF, Liberty by
 mode and corner, SDC by mode) and compare each Liberty view with the block. `make model` runs the
 Murphi models (outside CI).
 
@@ -112,7 +125,7 @@ ABC (the metal-only fix's mapping), Verilator, Python 3 and rumur.
 | `doc/` | specification, interface specification, integration notes, design review, bus plans, status |
 | `constraints/` | SDC by mode for each grade |
 | `flow/` | layout scripts by stage, ECOs, hand-off views, reports and checks |
-| `eco/`, `grade/`, `compact/` | make rules and settings of releases 1.1 and 1.2, the 1300 MHz grade and the compact derivative |
+| `eco/`, `grade/`, `compact/` | make rules and settings of releases 1.1, 1.2 and 3.1, the 1300 MHz grade and the compact derivative |
 | `tools/` | the commands of the design tools and their hooks |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
