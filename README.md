@@ -98,8 +98,8 @@ the specification's estimate of SRAM power, so they are estimates.
 design, bench, coverage and mutant checks, our own reset, scan, floorplan and bus plan checks with
 their failing cases, the flow through placement with equivalence and the early sign-off, for
 release 1.2, the 1300 MHz grade and the compact derivative, and the bench, crossing check,
-synthesis, equivalence and early check of release 3.1. The 39 steps took 15 minutes (888 s) on a
-clean clone of 84f15df with an empty `HOME`, beside a sign-off of release 3.1.
+synthesis, equivalence and early check of release 3.1. The 39 steps took 15 minutes (904 s) on a
+clean clone of 24f86f6 with an empty `HOME`.
 
 `make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds`, `make compact-gds`
 and `make compact-eco-gds` build the seven layouts into `build/`, each stage rerun only when the content of
