@@ -169,7 +169,7 @@ registers, with a minimum of 0 for hold.
      - west
      -
      -
-     - APB clock, 10 ns
+     - APB clock, 10 ns (80 to 100 MHz)
    * - ``presetn``
      - in
      - 1
@@ -288,11 +288,11 @@ rules as follows, and the testbench checks these outcomes:
      - the tile's 64 beats, ``consN_error`` high with beat 63
      - ``resp_error``, index
    * - RLAST with beat k below 63
-     - 64 beats, beats k+1 to 63 undefined, ``consN_error`` high with beat 63
+     - 64 beats, beats k+1 to 63 undefined and filled with beat k, ``consN_error`` high with beat 63
      - ``early_last``, index
    * - beat 63 without RLAST
      - 64 beats, ``consN_error`` high with beat 63. Later beats are dropped up to and including the
-       one with RLAST
+       one with RLAST. RRESP other than 0 on a dropped beat also sets ``resp_error`` for the tile
      - ``missing_last``, index
    * - a beat with no AR outstanding
      - nothing
@@ -301,7 +301,10 @@ rules as follows, and the testbench checks these outcomes:
      - 64 beats, ``consN_error`` low
      - nothing
 
-A marked tile is never hit again. A later step that names the same index fetches it again. The slot
+A tile is marked, and its event raised, at the edge that takes the beat that breaks the rule. A step
+whose word is taken at that edge or later never hits the marked copy, so the tile is fetched again.
+A step taken earlier may still hit it, and then gets it with ``consN_error``, or miss it. Which of
+the two happens is free. The slot
 of a burst that lacked RLAST is not reused before its RLAST has been taken.
 
 
@@ -402,7 +405,7 @@ Where requests meet
      - a hit on the same slot. No second AR, the job follows the fill
    * - the same index in the next step, resolved in the same cycle as the first step's miss
      - joins the slot being allocated. No second AR, counted as a hit
-   * - the same index after its tile was marked
+   * - the same index in a step taken at or after the marking beat
      - a miss. A new AR into another slot, while the jobs already naming the marked tile get it with
        ``consN_error``
    * - a hit on a free slot in the cycle in which that slot would be allocated
@@ -456,7 +459,9 @@ Control states
 
 The core is disabled after ``rst_n``. It enters the enabled state when the synchronized CTRL.enable is
 1 and the core is idle, and at that moment it captures BASE and clears every tag. It leaves the
-enabled state when the synchronized enable is 0. While disabled, ``idx_ready`` is low and everything
+enabled state when the synchronized enable is 0. A word can still be taken at the third ``clk`` edge
+after CTRL.enable falls, by a write or by ``presetn``, or at the fourth if the synchronizer takes the
+change an edge late, and at no later edge. While disabled, ``idx_ready`` is low and everything
 already taken is still fetched and delivered.
 
 The core is idle when no taken word or step is pending and no AR is queued or outstanding.
@@ -572,7 +577,7 @@ plus the number of ARs equals the number of jobs, and TILES_FETCHED equals the n
 
 STATUS.busy, the error bits, ERROR_INDEX and the counter copies reach the APB side through
 synchronizers and handshakes. Each reflects an event or a change of the core within 40 ``pclk``
-cycles, and the testbench waits that long before it compares them.
+cycles (across a core reset, see Resets), and the testbench waits that long before it compares them.
 
 
 Error reports
@@ -647,8 +652,9 @@ width is taken, down to one shorter than a cycle of its clock.
 totals and pending events. The APB registers keep their values, STATUS and ERROR_INDEX included, so
 a block whose CTRL.enable is still 1 re-enters the enabled state once the synchronized enable is
 seen, with the BASE held in the register. Bursts in flight are not delivered. The router, sequencer
-and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset, and
-STATUS.busy and the counter copies show the reset within 40 ``pclk`` cycles.
+and arrays share ``rst_n``, so they drop them too. The APB side runs on through a core reset. While
+``rst_n`` stays low, STATUS.busy reads 0 from 40 ``pclk`` cycles after its fall. The counter copies
+show totals counted from the release within 40 ``pclk`` cycles of edge 67.
 
 A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all, unless the reset
 reaches the request and the settle count at different ``clk`` edges (design review, D5, open in
@@ -697,8 +703,8 @@ ends, and the first report is taken into STATUS at edge 6 at the earliest. A rea
 ends at edge 6 still shows the error bits of STATUS and ERROR_INDEX as 0 (STATUS.busy comes through
 its own synchronizer and can read 1 while the core drains). Since STATUS is 0 until then, the first
 report after the release with a tile flag loads ERROR_INDEX. The core runs on through an APB reset,
-and ``idx_ready`` falls within about 20 core cycles after ``presetn`` is asserted, when the core sees
-the enable fall. Words taken before that are delivered.
+and ``idx_ready`` falls as after a write of CTRL with 0 (section Control states). Words taken before
+that are delivered.
 
 In release 3.1 the reports in flight include one that the APB side had captured but not yet taken
 into STATUS when ``presetn`` fell. Its acknowledge has not yet risen, so the core's request still
