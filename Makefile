@@ -449,7 +449,8 @@ TEST_STEPS_main := function eco-function fix-function reset-x reset-x-fails chec
 TEST_STEPS_grade := grade-function grade-pclk-limit grade-place grade-check-floorplan grade-check-bus-plan grade-scan-shift grade-equiv grade-early
 TEST_STEPS_compact := compact-lock compact-place compact-check-floorplan compact-check-floorplan-fails compact-check-bus-plan compact-scan-shift \
     compact-equiv compact-early
-TEST_STEPS_eco31 := compact-eco-function reset-crossing reset-crossing-fails compact-eco-synth compact-eco-equiv compact-eco-early
+TEST_STEPS_eco31 := compact-eco-function reset-crossing reset-crossing-fails reset-skew reset-skew-fails compact-eco-synth compact-eco-equiv \
+    compact-eco-early
 TEST_STEPS_after := grade-pins-placed grade-pins-fails
 TEST_STEPS := $(foreach lane,$(TEST_LANES) after,$(TEST_STEPS_$(lane)))
 

@@ -5,7 +5,7 @@
 
 COMPACT_ECO_DIR := build/kvg_compact_eco
 COMPACT_ECO_SRC := $(COMPACT_ECO_DIR)/src
-COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch eco/tb_3_1.patch
+COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch eco/rtl_3_1_races.patch eco/tb_3_1.patch
 COMPACT_ECO_CONFIG := signoff/kvg_compact_eco.toml
 COMPACT_ECO_SIGNOFF_OUT := $(COMPACT_ECO_DIR)/signoff
 COMPACT_ECO_RTL_FILES = $(patsubst rtl/%,$(COMPACT_ECO_SRC)/rtl/%,$(RTL_FILES))
@@ -20,7 +20,7 @@ ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(COMPACT_DIR) $(COMPACT_ECO_DI
 .PHONY: compact-eco-src compact-eco-synth compact-eco-function compact-eco-layout compact-eco-gds compact-eco-signoff compact-eco-signoff-run \
     compact-eco-checks compact-eco-scan-shift compact-eco-reset-x compact-eco-reset-x-netlist compact-eco-check-routed compact-eco-hold-compare \
     compact-eco-path-report compact-eco-bus-plan-routed compact-eco-mutants compact-eco-mutants-fails compact-eco-handoff compact-eco-picture compact-eco-pins-routed compact-eco-pins \
-    compact-eco-equiv compact-eco-early compact-eco-ends-before reset-crossing reset-crossing-fails compact-eco-bus-plan
+    compact-eco-equiv compact-eco-early compact-eco-ends-before reset-crossing reset-crossing-fails reset-skew reset-skew-fails compact-eco-bus-plan
 
 # Patched copy of release 3.0
 compact-eco-src: $(COMPACT_ECO_DIR)/design.json
@@ -83,6 +83,27 @@ reset-crossing-fails:
 	for case in report_rst_n count_rst_n base_presetn report_presetn; do grep -q "^case $$case FAIL" $(RESET_CROSSING_DIR)/release_3_0.log; done
 	grep -qx 'reset crossing: 1 passed, 4 failed' $(RESET_CROSSING_DIR)/release_3_0.log
 	@echo "reset crossing check rejects release 3.0 in each of its four cases ($$(tail -1 $(RESET_CROSSING_DIR)/release_3_0.log))"
+
+# Reset-assertion races: each reset reaches the flops of one handshake at
+# different clock edges. Release 3.1 must pass, and its RTL before the race fix
+# must fail in each of the four cases.
+RESET_SKEW_DIR := $(COMPACT_ECO_DIR)/reset_skew
+
+reset-skew: $(COMPACT_ECO_DIR)/design.json
+	@mkdir -p $(RESET_SKEW_DIR)
+	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_skew.py --rtl-dir $(COMPACT_ECO_SRC)/rtl --work $(RESET_SKEW_DIR)/release_3_1 \
+	    2>&1 | tee $(RESET_SKEW_DIR)/release_3_1.log
+
+reset-skew-fails:
+	rm -rf $(RESET_SKEW_DIR)/src_before
+	mkdir -p $(RESET_SKEW_DIR)/src_before
+	cp -r rtl $(RESET_SKEW_DIR)/src_before/
+	for patch in $(filter eco/rtl%,$(COMPACT_PATCHES)) eco/rtl_3_1.patch; do patch -p1 --no-backup-if-mismatch -d $(RESET_SKEW_DIR)/src_before < $$patch; done
+	! SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/reset_skew.py --rtl-dir $(RESET_SKEW_DIR)/src_before/rtl --work $(RESET_SKEW_DIR)/before \
+	    > $(RESET_SKEW_DIR)/before.log 2>&1
+	for case in d5_report_rst_n d6_count_rst_n d7_base_presetn d8_report_presetn; do grep -q "^case $$case FAIL" $(RESET_SKEW_DIR)/before.log; done
+	grep -qx 'reset skew: 0 passed, 4 failed' $(RESET_SKEW_DIR)/before.log
+	@echo "reset skew check rejects release 3.1 before the race fix in each of its four cases ($$(tail -1 $(RESET_SKEW_DIR)/before.log))"
 
 # The patched testbench on the patched RTL
 compact-eco-function: $(COMPACT_ECO_DIR)/design.json
