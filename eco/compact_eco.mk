@@ -1,10 +1,12 @@
-# Release 3.1: the reset-domain crossing fix, made as an ECO on the routed
-# database of the compact derivative in $(COMPACT_DIR). Its RTL and testbench
-# patches go on top of those of release 1.2, and the layout goes to
-# $(COMPACT_ECO_DIR).
+# Release 3.1: the reset-domain crossing fix and the reset-assertion race fix,
+# made as ECOs on the routed database of the compact derivative in
+# $(COMPACT_DIR). Its RTL and testbench patches go on top of those of release
+# 1.2. The crossing fix goes to $(COMPACT_ECO_CROSSING_DIR) and the race fix,
+# on top of it, to $(COMPACT_ECO_DIR).
 
 COMPACT_ECO_DIR := build/kvg_compact_eco
 COMPACT_ECO_SRC := $(COMPACT_ECO_DIR)/src
+COMPACT_ECO_CROSSING_DIR := $(COMPACT_ECO_DIR)/crossing
 COMPACT_ECO_PATCHES := $(COMPACT_PATCHES) eco/rtl_3_1.patch eco/rtl_3_1_races.patch eco/tb_3_1.patch
 COMPACT_ECO_CONFIG := signoff/kvg_compact_eco.toml
 COMPACT_ECO_SIGNOFF_OUT := $(COMPACT_ECO_DIR)/signoff
@@ -109,21 +111,39 @@ reset-skew-fails:
 compact-eco-function: $(COMPACT_ECO_DIR)/design.json
 	signoff run $(COMPACT_ECO_CONFIG) -D build_dir=$(COMPACT_ECO_DIR) -D base_dir=$(COMPACT_DIR) --only lock,design,bench --out $(COMPACT_ECO_SIGNOFF_OUT)/function -j 8
 
-# The fix on the routed derivative
+# The fixes on the routed derivative
 compact-eco-layout: $(COMPACT_DIR)/design.json
 	$(COMPACT_SUBMAKE) gds
+	$(MAKE) $(COMPACT_ECO_CROSSING_DIR)/final.odb
 	$(MAKE) $(COMPACT_ECO_DIR)/final.odb
 
-$(COMPACT_ECO_DIR)/layout.inputs: FORCE
-	@mkdir -p $(COMPACT_ECO_DIR)/logs
+# The crossing fix on the routed derivative
+$(COMPACT_ECO_CROSSING_DIR)/layout.inputs: FORCE
+	@mkdir -p $(COMPACT_ECO_CROSSING_DIR)/logs
 	@sha256sum $(COMPACT_DIR)/final.odb $(COMPACT_DIR)/spares.tsv $(COMPACT_DIR)/scan_chains.txt $(COMPACT_CONSTRAINTS) $(FLOW_COMMON) \
-	    $(COMPACT_SETTINGS) $(ECO_HOOKS) flow/crossing_eco.tcl flow/clock_report.tcl tools/tools.mk > $@.new
+	    $(COMPACT_SETTINGS) $(ECO_HOOKS) flow/crossing_eco.tcl flow/eco_spares.tcl flow/clock_report.tcl tools/tools.mk > $@.new
+	@echo '$(PNR_VERSION) $(ECO_PNR_RUN)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COMPACT_ECO_CROSSING_DIR)/final.odb: $(COMPACT_ECO_CROSSING_DIR)/layout.inputs
+	rm -f $(addprefix $(COMPACT_ECO_CROSSING_DIR)/,final.odb final.def final.v scan_chains.txt spares_used.tsv)
+	BUILD_DIR=$(COMPACT_ECO_CROSSING_DIR) BASE_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) $(ECO_PNR_RUN) flow/crossing_eco.tcl \
+	    2>&1 | tee $(COMPACT_ECO_CROSSING_DIR)/logs/crossing_eco.log
+	test -s $@ && test -s $(COMPACT_ECO_CROSSING_DIR)/final.def && test -s $(COMPACT_ECO_CROSSING_DIR)/scan_chains.txt && test -s $(COMPACT_ECO_CROSSING_DIR)/spares_used.tsv
+
+# The race fix on the routed crossing fix
+$(COMPACT_ECO_DIR)/layout.inputs: $(COMPACT_ECO_CROSSING_DIR)/final.odb FORCE
+	@mkdir -p $(COMPACT_ECO_DIR)/logs
+	@sha256sum $(COMPACT_ECO_CROSSING_DIR)/final.odb $(COMPACT_ECO_CROSSING_DIR)/spares_used.tsv $(COMPACT_ECO_CROSSING_DIR)/scan_chains.txt \
+	    $(COMPACT_DIR)/spares.tsv $(COMPACT_CONSTRAINTS) $(FLOW_COMMON) $(COMPACT_SETTINGS) $(ECO_HOOKS) flow/race_eco.tcl flow/eco_spares.tcl \
+	    flow/clock_report.tcl tools/tools.mk > $@.new
 	@echo '$(PNR_VERSION) $(ECO_PNR_RUN)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(COMPACT_ECO_DIR)/final.odb: $(COMPACT_ECO_DIR)/layout.inputs
-	rm -f $(COMPACT_ECO_DIR)/final.odb $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt
-	BUILD_DIR=$(COMPACT_ECO_DIR) BASE_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) $(ECO_PNR_RUN) flow/crossing_eco.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/crossing_eco.log
+	rm -f $(addprefix $(COMPACT_ECO_DIR)/,final.odb final.def final.v scan_chains.txt spares_used.tsv)
+	BUILD_DIR=$(COMPACT_ECO_DIR) BASE_DIR=$(COMPACT_ECO_CROSSING_DIR) SPARES=$(COMPACT_DIR)/spares.tsv KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) \
+	    $(ECO_PNR_RUN) flow/race_eco.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/race_eco.log
 	test -s $@ && test -s $(COMPACT_ECO_DIR)/final.def && test -s $(COMPACT_ECO_DIR)/final.v && test -s $(COMPACT_ECO_DIR)/scan_chains.txt && test -s $(COMPACT_ECO_DIR)/spares_used.tsv
 
 $(COMPACT_ECO_DIR)/final.def $(COMPACT_ECO_DIR)/final.v $(COMPACT_ECO_DIR)/scan_chains.txt $(COMPACT_ECO_DIR)/spares_used.tsv: $(COMPACT_ECO_DIR)/final.odb
@@ -197,9 +217,11 @@ compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
 	grep -q '^eco_mutant_survivor survived: every bench run and the crossing check passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
 	@echo "mutant check reports the comment-only mutant as a survivor"
 
-# The changed ends of the fix as they were on the derivative, for the run record
+# The changed ends of each fix as they were on the database it starts from, for the run records
 compact-eco-ends-before: $(COMPACT_ECO_DIR)/final.odb
-	BUILD_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) ENDS=$(COMPACT_ECO_DIR)/reports/metal_ends.txt \
+	BUILD_DIR=$(COMPACT_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) ENDS=$(COMPACT_ECO_CROSSING_DIR)/reports/metal_ends.txt \
+	    ENDS_OUT=$(COMPACT_ECO_CROSSING_DIR)/reports/ends_before.txt $(PNR_RUN) flow/ends_report.tcl 2>&1 | tee $(COMPACT_ECO_CROSSING_DIR)/logs/ends_before.log
+	BUILD_DIR=$(COMPACT_ECO_CROSSING_DIR) KVG_GRADE_SETTINGS=$(COMPACT_SETTINGS) ENDS=$(COMPACT_ECO_DIR)/reports/metal_ends.txt \
 	    ENDS_OUT=$(COMPACT_ECO_DIR)/reports/ends_before.txt $(PNR_RUN) flow/ends_report.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/logs/ends_before.log
 
 # The bus plan's table of release 3.1 from its layout and sign-off run (rewrites $(COMPACT_ECO_BUS_PLAN))

@@ -1,5 +1,5 @@
-# Sign-off configuration of release 3.1: the reset-domain crossing fix, made
-# in metal only on the routed database of the compact derivative
+# Sign-off configuration of release 3.1: the reset-domain crossing and race
+# fixes, made in metal only on the routed database of the compact derivative
 include = ["signoff/kvg_compact.limits.toml", "signoff/kvg_compact_power_sources.toml", "signoff/kvg_design.toml", "signoff/kvg_crossings_3_1.toml"]
 name = "kvg-compact-eco"
 design = "$build_dir/design.json"
@@ -25,16 +25,17 @@ name = "shift"
 sdc = ["constraints/kvg_compact_shift.sdc"]
 
 # Only metal changes: every cell of the derivative, fill included, keeps its
-# master and place. The clock tree gains the flop that keeps the APB reset.
+# master and place. The clock tree gains four spare flops.
 [frozen]
 start = "$base_dir/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-except = ["spare_g12_flop2"]
-reason = "the spare flop that keeps the APB reset for one pclk edge joins a clock leaf of pclk, through metal"
+except = ["spare_g12_flop2", "spare_g04_flop3", "spare_g12_flop0", "spare_g12_flop1"]
+reason = "spare flops join clock leaves through metal: reset_seen on pclk, the request and acknowledge of one edge before on clk, and taken on pclk"
 
-# Bounds, set from the fix before the first sign-off run. The fix takes nine
-# spares, and no cell may be added, removed, resized or moved. The router
-# wired 9 new nets and 24 nets that lost or gained pins or were mended.
+# Bounds, set from the crossing fix before its first sign-off run. The two
+# fixes take 17 spares, and no cell may be added, removed, resized or moved.
+# The router wired 17 new nets and 38 nets that lost or gained pins or were
+# mended.
 [[goal]]
 figure = "cells_added"
 max = 0
