@@ -19,5 +19,4 @@ reason = "BASE is stable while the enable is 1 and is sampled only after the syn
 [[crossing]]
 scheme = "reset"
 from = ["apb_reset_sync.rst_n_out"]
-modes = ["func"]
 reason = "the APB reset synchronizer also clears the enable ahead of its synchronizer, so the enable falls at once with presetn and the core sees it fall within three clk edges"

@@ -52,7 +52,6 @@ reason = "the enable, busy and both four-phase handshakes cross through two-flop
 [[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_n"]
-modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset synchronizers"
 
 # Structure
