@@ -16,8 +16,8 @@ reviewed by a reviewer with no part in it, given the requirements, the derivativ
 specification (C4 to C9). The plan of release 3.1 (specification, section Reset-domain crossings)
 was reviewed by working each reset alone through each handshake edge by edge (D1 to D4), and the
 fix itself by a reviewer with no part in it, given the requirements, the specification and the fix,
-who found the reset-assertion races D5 to D8. Every fix up to D4 is part of the specification and
-the interface specification. The fixes of D5 to D8 are proposals that no release has taken yet.
+who found the reset-assertion races D5 to D8. Every fix is part of the specification and the
+interface specification.
 
 Testbench runs are named by their ``+test=`` value, and every run named below passes on the RTL with
 ``LOOKAHEAD`` 6. The Murphi models are ``slot_protocol`` and ``scheduler``; both pass at the sizes
@@ -477,7 +477,7 @@ runs included, are recorded in runs/.
      - Release 3.1: the acknowledge rises at the edge at which STATUS takes the report, and the APB
        side does not capture again while ``event_valid`` is high. A report cut before that edge
        still has its request standing and is taken again after the release. Only the APB reset's
-       skew between the acknowledge and STATUS at that edge is left (D8)
+       skew between the acknowledge and STATUS at that edge was left, and D8 closes it
      - ``make reset-crossing`` (its ``presetn`` rounds on the report) and ``apb_reset`` with the
        rounds of release 3.1
    * - D5
@@ -490,12 +490,14 @@ runs included, are recorded in runs/.
        place of the report in flight. If that edge falls in the capture window, STATUS and
        ERROR_INDEX take a mix of the two
      - low
-     - A flop without reset that follows the request holds ``send`` off for one edge after the
-       request falls, so ``send`` never sees a request cleared by a reset that the settle count
-       missed. It takes one spare flop and one gate. With the same skew the APB side then takes the
-       report in flight
-     - none yet. An RTL run gives every flop the reset at the same instant, so only a run with the
-       reset's arrival skewed can show it
+     - Release 3.1: a flop without reset, ``request_before``, follows the request and holds ``send``
+       off for one edge after the request falls, so ``send`` never sees a request cleared by a reset
+       that the settle count missed. It took one spare flop and one OA21. With the same skew the APB
+       side takes the report in flight
+     - ``make reset-skew`` (case ``d5_report_rst_n``, the reset delivered to the request and to the
+       pending set and settle count at different times), which fails without the fix (``make
+       reset-skew-fails``). A zero-delay RTL run gives every flop the reset at the same instant and
+       cannot show it
    * - D6
      - A second ``rst_n`` falls 50 ps before edge 67 of a first, the edge at which the core loads the
        held totals for the waiting APB request and raises the acknowledge. The load enable contains
@@ -504,11 +506,12 @@ runs included, are recorded in runs/.
        catches it, and HITS reads 0x00002345 for 60 ns, neither the 0x00012345 held before the first
        reset nor the 0x00000002 after it
      - low
-     - The held totals load on registered terms only, without ``core_rst_n``. A flop without reset
-       that follows the acknowledge holds the load off for one edge after the acknowledge falls, so
-       a reset that clears the acknowledge before the settle count cannot let a load in while a take
-       is pending. With the same skew HITS then reads 0x00000002
-     - none yet, for the reason given under D5
+     - Release 3.1: the held totals load on registered terms only, without ``core_rst_n``. A flop
+       without reset, ``acknowledge_before``, follows the acknowledge and holds the load off for one
+       edge after the acknowledge falls, so a reset that clears the acknowledge before the settle
+       count cannot let a load in while a take is pending. With the same skew HITS reads a total that
+       the core held
+     - ``make reset-skew`` (case ``d6_count_rst_n``), which fails without the fix
    * - D7
      - ``presetn`` pulses low for 100 ps, ending 50 ps before a ``pclk`` edge. The synchronizer output
        stays low through that edge and the next, but it reaches ``reset_seen`` 200 ps after the fall,
@@ -516,19 +519,21 @@ runs included, are recorded in runs/.
        it. BASE is never cleared and reads 0x1234567 after the release instead of 0. Release 3.0
        clears it at the second edge
      - low
-     - BASE clears at every edge at which ``reset_seen`` is set, whatever the reset's level. That is
-       one edge after the first edge that sees the reset, at least one ``pclk`` period after the enable
-       fell, and in this case edge 3 after the release, before a write can complete at edge 4. The
-       interface specification then gives edge 3 as the latest
-     - none yet, for the reason given under D5
+     - Release 3.1: BASE clears at every edge at which ``reset_seen`` is set and CTRL.enable is low,
+       whatever the reset's level. That is one edge after an edge that saw the reset, at least one
+       ``pclk`` period after the enable fell even where the enable takes the reset an edge after
+       ``reset_seen``, and in this case edge 3 after the release, before a write can complete at
+       edge 4. The interface specification gives edge 3 as the latest
+     - ``make reset-skew`` (case ``d7_base_presetn``), which fails without the fix
    * - D8
      - ``presetn`` falls 50 ps before the ``pclk`` edge at which STATUS takes a report, and the APB
        reset reaches the acknowledge 150 ps later than STATUS. STATUS is cleared at that edge while
        the acknowledge rises, the core drops the report, and it never appears after the release.
        This is the skew that the specification leaves of D4
      - low
-     - The acknowledge rises one ``pclk`` edge after STATUS has taken the report. A flop ``taken``
-       follows ``event_valid``, and the APB side does not capture while it is set. A race at the
-       acknowledge's edge then meets a report that is already in STATUS, which ``presetn`` clears as
-       it clears every report there. With the same skew the report arrives after the release
-     - none yet, for the reason given under D5
+     - Release 3.1: the acknowledge rises one ``pclk`` edge after STATUS has taken the report. A
+       flop ``taken`` follows ``event_valid``, and the APB side does not capture while it is set. A
+       race at the acknowledge's edge then meets a report that is already in STATUS, which
+       ``presetn`` clears as it clears every report there. With the same skew the report arrives
+       after the release
+     - ``make reset-skew`` (case ``d8_report_presetn``), which fails without the fix

@@ -289,8 +289,10 @@ copy of the mode's constraints without the ``set_driving_cell`` lines, since a d
 would add its delay (about 25 ps) to every arc. Exceptions that name a ``-to`` point (the bounds on
 the clock crossings) are left out of the views, so a view can be tighter than the block. Bits 11 to 0
 of ``m_axi_araddr`` are tied low, since every tile is 4 KB aligned, and bits 1 and 0 of
-``apb_paddr`` and 31 to 28 of ``apb_pwdata`` are not read, so these ports have no arcs. Both modes
-hold ``scan_en`` constant, so it has no arcs in either.
+``apb_paddr`` and 31 to 28 of ``apb_pwdata`` are not read, so these ports have no arcs. The function
+mode holds ``scan_en`` at 0, so it has no arcs in the function views. The shift mode leaves it free,
+because a scan test switches it between shift and capture with both clocks at 10 ns, so the shift
+views give it setup and hold arcs against ``clk`` and ``pclk``.
 
 The shift views are written at SS and FF only, the corners at which sign-off times every mode. Shift
 setup is checked at SS against the 10 ns period, and shift hold is worst at FF. TT would add nothing
@@ -503,11 +505,13 @@ Release 3.1
 -----------
 
 Release 3.1 is the compact derivative with the reset-domain crossing fix (specification, section
-Reset-domain crossings), made in metal only on the routed layout of release 3.0. The outline, every
+Reset-domain crossings), made in metal only on the routed layout of release 3.0. Its handshakes also
+hold when a reset reaches their flops at two successive clock edges. The outline, every
 pin, the supply pins and the LEF are those of release 3.0, so a chip floorplan built for release 3.0
 takes release 3.1 unchanged. Registers, clocks, port budgets and constraint files are also those of
 release 3.0. A core reset no longer mixes a report or a counter copy, a report cut by ``presetn``
-after its capture is reported after the release, and an entry into the enabled state during
-``presetn`` takes BASE as written (interface specification, section Resets). ``pclk`` must still run
+after its capture is reported after the release, an entry into the enabled state during
+``presetn`` takes BASE as written, and BASE reads 0 after every ``presetn`` (interface
+specification, section Resets). ``pclk`` must still run
 at 80 MHz or faster. The sign-off level is ``kvg-compact-eco``, and the layout is built in
 ``build/kvg_compact_eco``.

@@ -656,9 +656,7 @@ and arrays share ``rst_n``, so they drop them too. The APB side runs on through 
 ``rst_n`` stays low, STATUS.busy reads 0 from 40 ``pclk`` cycles after its fall. The counter copies
 show totals counted from the release within 40 ``pclk`` cycles of edge 67.
 
-A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all, unless the reset
-reaches the request and the settle count at different ``clk`` edges (design review, D5, open in
-release 3.1). In releases 1.2,
+A report that was in flight when ``rst_n`` fell reaches STATUS whole or not at all. In releases 1.2,
 2.0 and 3.0 this fails if the reset lands in the capture window of the ``pclk`` edge that takes the
 report, and STATUS and ERROR_INDEX can then take a mix of the report's bits and zeros (design
 review, E4). The first event after the release starts a new report, whatever the width of the pulse.
@@ -688,9 +686,7 @@ that cut a report in flight could lose the first report after the release.
 
 TILES_FETCHED and HITS keep the last copy taken before a core reset until the first copy after it,
 which counts from the release. In release 3.1 the core answers the copy request no earlier than edge
-67, so every copy is a total that the core held, from before the reset or from after it, unless a
-second reset reaches the load and the acknowledge at edge 67 at different edges (design review, D6,
-open in release 3.1). Releases
+67, so every copy is a total that the core held, from before the reset or from after it. Releases
 1.2, 2.0 and 3.0 answer from edge 5 on, and a reset that falls while a copy is being taken can give
 one copy that the core never held, a mix of two totals (design review, D1). The copy after it is
 right again.
@@ -707,21 +703,20 @@ and ``idx_ready`` falls as after a write of CTRL with 0 (section Control states)
 that are delivered.
 
 In release 3.1 the reports in flight include one that the APB side had captured but not yet taken
-into STATUS when ``presetn`` fell. Its acknowledge has not yet risen, so the core's request still
-stands and the report is taken again after the release. Only a fall of ``presetn`` within the skew
-of the APB reset between the acknowledge and STATUS at that edge can still lose it (specification,
-section Reset-domain crossings; design review, D8). In releases 1.2, 2.0 and 3.0 the acknowledge rises at the capture,
-and a report cut by ``presetn`` in the ``pclk`` cycle after its capture is lost (design review, D4).
+into STATUS when ``presetn`` fell. Its acknowledge rises only at the ``pclk`` edge after STATUS has
+taken the report, so the core's request still stands and the report is taken again after the
+release. A report that STATUS holds when ``presetn`` falls is cleared with STATUS, and it is taken
+again after the release if the reset also keeps its acknowledge from rising. In releases 1.2, 2.0
+and 3.0 the acknowledge rises at the capture, and a report cut by ``presetn`` in the ``pclk`` cycle
+after its capture is lost (design review, D4).
 
 In release 3.1 BASE keeps its value through the first ``pclk`` edge after ``presetn`` falls and is 0
-from the second on, which is never later than edge 2 after the release. The core sees the enable
+from the second on, and at the latest from edge 3 after the release, before a write can complete. The core sees the enable
 fall within three ``clk`` cycles of ``presetn``, so an entry into the enabled state in those cycles,
 as at the end of a drain with CTRL.enable set again, captures BASE as written. In releases 1.2, 2.0
 and 3.0 BASE is cleared at the first edge, and such an entry can capture a mix of BASE and 0, from
 which the words taken before the core sees the enable fall are fetched (design review, D3). In every
-release BASE reads 0 after the release, except in release 3.1 after a ``presetn`` pulse that reaches
-``reset_seen`` one edge later than the rest of the APB side, which leaves BASE as it was (design
-review, D7).
+release BASE reads 0 after the release.
 
 
 Testbench figures

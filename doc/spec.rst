@@ -1226,7 +1226,8 @@ out.
      - Unchanged
      - Kept at the first ``pclk`` edge of the reset and cleared at the second, by which time the core
        has seen the enable fall. An entry before that takes BASE as written. BASE reads 0 after the
-       release. Up to 3.0: cleared at the first edge, which an entry can meet (D3)
+       release, at the latest from edge 3. Up to 3.0: cleared at the first edge, which an entry can
+       meet (D3)
    * - Busy
      - The core's busy register is cleared, so STATUS.busy can read 0 during and just after the
        reset, and 1 again once the core re-enters
@@ -1246,6 +1247,10 @@ out.
      - The acknowledge has not risen yet, so the core keeps the request and the report is captured
        again after the release. Up to 3.0: the acknowledge rose at the capture and the core has
        dropped the report, which is lost (D4)
+   * - Error report, in STATUS, acknowledge rising at the next ``pclk`` edge
+     - STATUS is unchanged
+     - STATUS and ERROR_INDEX are cleared with the other registers. The core may or may not see the
+       acknowledge. If it does not, the report is taken again after the release
    * - Error report, in STATUS, handshake ending
      - STATUS is unchanged. An acknowledge still on its way is ignored until edge 67, and no new
        report is sent before it
@@ -1318,9 +1323,12 @@ releases, which keep their RTL.
 Release 3.1
 ~~~~~~~~~~~
 
-The fix rests on one rule. A register that the other clock can capture is never changed by one
+The fix rests on two rules. A register that the other clock can capture is never changed by one
 domain's reset alone while a capture can be pending, and a report is acknowledged only once STATUS
-holds it.
+holds it. Since a reset is asserted asynchronously and reaches the flops of one handshake through a
+tree with 150 to 200 ps of spread, a fall just before a clock edge is seen by some of them at that
+edge and by the rest one edge later. Each handshake therefore also holds when its flops take the
+reset at two successive edges.
 
 - The held set and the held totals have no reset. Each is loaded at the edge at which its request
   or acknowledge rises, so no unknown reaches STATUS, ERROR_INDEX or the copies, even after
@@ -1328,17 +1336,27 @@ holds it.
 - After a core reset, ``count_sync`` neither loads its held totals nor raises its acknowledge until
   the error report's settle count has run out (``settled``, the top bit of the count). A copy taken
   across a core reset is then a total from before it or one from after it.
-- ``presetn`` clears BASE one ``pclk`` edge after it clears the enable. A flop without reset,
-  ``reset_seen``, records whether the APB side was in reset at the previous edge, and BASE clears
-  only at the second edge in a row at which it is.
-  BASE keeps its reset value of 0, so it is never unknown after power-up (design review, D2). Even a
-  ``presetn`` pulse shorter than a ``pclk`` cycle holds the APB side in reset for two edges, so BASE
-  is 0 after the release, unless the pulse reaches ``reset_seen`` an edge late (D7, below).
-- The APB side raises the acknowledge at the edge at which STATUS and ERROR_INDEX take the report
-  (``event_valid`` high), not at the capture, and it does not capture again while ``event_valid`` is
-  high. A report that ``presetn`` cuts before that edge still has its request standing, so the APB
-  side captures it again after the release. The handshake of every report gets one ``pclk`` cycle
-  longer.
+- The core sends a report only when the request has been low for two edges. A flop without reset,
+  ``request_before``, holds the request of the previous edge. A reset that clears the request one
+  edge before it reaches the settle count and the pending set then finds no send in between, and
+  the held set stays as the APB side may be capturing it.
+- The held totals load on registered terms only, without the core reset, and only when the
+  acknowledge has been low for two edges (``acknowledge_before``). Every held total then loads at
+  the same edge or none does, and a reset that clears the acknowledge an edge before the request
+  synchronizer and the settle count lets no load in while a take may be pending.
+- BASE clears at every ``pclk`` edge that follows an edge at which the APB side was in reset, once
+  CTRL.enable is low. A flop without reset, ``reset_seen``, records the reset of the previous edge.
+  For a reset of two edges or more this clears BASE at its second edge, one ``pclk`` period after the
+  enable fell. A pulse that reaches ``reset_seen`` an edge after the rest of the APB side clears BASE
+  at the first edge after the release. BASE keeps its reset value of 0, so it is never unknown after
+  power-up (design review, D2), and it reads 0 after every release.
+- The APB side raises the acknowledge one ``pclk`` edge after STATUS and ERROR_INDEX have taken the
+  report. A flop ``taken`` follows ``event_valid``, the acknowledge rises on it, and the APB side
+  does not capture while ``event_valid`` or ``taken`` is high. A report that ``presetn`` cuts before
+  STATUS takes it still has its request standing, so the APB side captures it again after the
+  release. A fall at the acknowledge's own edge meets a report that STATUS already holds, which
+  ``presetn`` clears as it clears every report there. The handshake of every report is two ``pclk``
+  cycles longer than in release 3.0.
 
 The settle count is long enough for the counter copies too. The core's acknowledge falls at the first
 ``clk`` edge of the reset. A copy of it can still be in the APB side's synchronizer, whose first
@@ -1353,31 +1371,21 @@ request, as before, so the worst case remains four ``pclk`` edges and three core
 80 MHz.
 
 For BASE the margin is larger. The core sees the enable fall within three ``clk`` edges (2.5 ns) of
-``presetn``, while the second ``pclk`` edge of the reset comes at least one ``pclk`` period (10 ns)
-after it.
+``presetn``, while BASE clears at least one ``pclk`` period (10 ns) after the enable fell.
 
-The acknowledge and STATUS now change at the same ``pclk`` edge and take the APB reset at that edge.
-Since ``presetn`` is asserted asynchronously, a fall within the skew of the APB reset between those
-flops can still split them there, so that STATUS stays clear while the acknowledge rises. Only that
-skew is left of the D4 window (design review, D8).
-
-The same kind of race is left in three more places, each a reset whose fall reaches the flops of one
-handshake at different edges. A core reset that clears the request one edge before it reaches the
-settle count lets the core send the next report from the pending set, so the APB side can take that
-report in place of the one in flight, or a mix of both (D5). A second core reset at edge 67 of a
-first can stop some held totals from loading while the acknowledge still rises, so one copy can be a
-value the core never held (D6). A ``presetn`` pulse shorter than the reset tree's spread can reach
-``reset_seen`` one edge late and leave BASE uncleared (D7). Each needs a fall within about 200 ps of
-a clock edge, and release 3.1 leaves all four open. The design review gives the fix proposed for
-each.
+The two-edge rules hold while the reset tree's spread stays below one period of the clock of the
+handshake, 833 ps for ``clk`` and 10 ns for ``pclk``, since every flop then sees the reset by the
+edge after the first one that any of them sees.
 
 Release 3.1 is made as an ECO on the routed database of release 3.0, because the compact derivative
 is the block of the next chip. Its level is ``kvg-compact-eco`` (``signoff/kvg_compact_eco.toml``,
 which takes the locked limits of ``kvg-compact``), built in ``build/kvg_compact_eco``, and the RTL
-change is ``eco/rtl_3_1.patch`` on top of the patches of release 1.2. Outline, pins, ports and the
-clock tree are frozen. The change is made in metal only. The reset terms are rewired out of the held
-registers' next-state logic, and ``reset_seen`` and the settle gating take spare cells, which the
-spare plan keeps near every crossing register. If the netlist needs more than the spares within
+change is ``eco/rtl_3_1.patch`` and ``eco/rtl_3_1_races.patch`` on top of the patches of release
+1.2. Outline, pins, ports and the clock tree are frozen. The change is made in metal only, in two
+steps on the routed database: the crossing fix (``flow/crossing_eco.tcl``) and then the two-edge
+rules (``flow/race_eco.tcl``). The reset terms are rewired out of the held registers' next-state
+logic, and ``reset_seen``, ``request_before``, ``acknowledge_before``, ``taken`` and the gating take
+spare cells, which the spare plan keeps near every crossing register. If the netlist needs more than the spares within
 reach give, the fix becomes a functional ECO on the routed database as in release 1.1, and the run
 record says why. Hold on the changed ends is repaired with 5 ps in hand, because the derivative's
 flow read up to 4.7 ps more hold slack than sign-off.
@@ -1390,3 +1398,8 @@ the outcomes of the table above: a report cut by ``rst_n`` whole or absent, a re
 written at an entry, or no entry. The BASE rounds place ``presetn`` against the end of a drain with
 CTRL.enable at 1, and one round reads BASE in four-state simulation after power-up. The tests must
 fail on the RTL of release 3.0 in each of the four cases and pass on that of release 3.1.
+
+A second check delivers the reset to two groups of flops of one handshake at different times, 0 ps
+and 150 or 200 ps after the reset synchronizer's output, in both orders and at every fall time
+around the edge of the race, and checks the same outcomes at the APB port. It must fail on release
+3.1 without the two-edge rules in each of the four handshakes and pass with them.
