@@ -267,6 +267,26 @@ check-floorplan: $(BUILD_DIR)/place.odb
 # Hold buffers of the final layout by the end they serve and by that end's slack before repair
 .PHONY: hold-report
 
+# Worst setup at SS and hold at FF from scan_en in the shift mode, on a sign-off run's layout and
+# extraction. SCAN_ENABLE_LEVELS pairs each level's sign-off output with its shift constraints.
+STA_RUN = openroad -no_init -no_splash -exit
+SCAN_ENABLE_LEVELS := build/kvg/signoff/kvg:constraints/kvg_shift.sdc build/kvg_eco/signoff/kvg:constraints/kvg_shift.sdc \
+    build/kvg_spare/signoff/kvg:constraints/kvg_shift.sdc build/kvg_fix/signoff/kvg:constraints/kvg_shift.sdc \
+    build/kvg_1300/signoff/kvg:constraints/kvg_1300_shift.sdc build/kvg_compact/signoff/kvg:constraints/kvg_compact_shift.sdc \
+    build/kvg_compact_eco/signoff/kvg:constraints/kvg_compact_shift.sdc
+
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	@for level in $(SCAN_ENABLE_LEVELS); do \
+	    run=$${level%%:*}; sdc=$${level#*:}; \
+	    test -s $$run/layout/final.odb || { echo "no sign-off layout in $$run"; exit 1; }; \
+	    for corner in slow fast; do \
+	        SIGNOFF_RUN=$$run CORNER=$$corner SHIFT_SDC=$$sdc $(STA_RUN) flow/scan_enable_paths.tcl > $$run/scan_enable_$$corner.log 2>&1 || \
+	            { echo "$$run: the report failed at $$corner"; exit 1; }; \
+	        grep '^scan_en ' $$run/scan_enable_$$corner.log | sed "s#^#$$run #" || { echo "$$run: no report at $$corner"; exit 1; }; \
+	    done; \
+	done
+
 hold-report: $(BUILD_DIR)/final.odb
 	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(LOG_DIR)/hold_report.log
 	cat $(BUILD_DIR)/reports/hold_buffers.rpt
