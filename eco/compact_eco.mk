@@ -204,17 +204,18 @@ compact-eco-bus-plan-routed: $(COMPACT_ECO_DIR)/final.odb
 	$(COMPACT_ECO_SUBMAKE) check-bus-plan-routed
 
 # Mutants of the changed logic: each must fail the fix's testbench or, where a
-# zero-delay bench cannot show it, the crossing check. The check must also
-# report a mutant that changes only a comment as a survivor.
+# zero-delay bench cannot show it, the crossing check or the reset skew check.
+# The check must also report a mutant that changes only a comment as a
+# survivor.
 COMPACT_ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_3_1_mutants/*.patch))
-COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) $(addprefix --run ,$(COMPACT_BENCH_RUNS)) --config $(COMPACT_ECO_CONFIG) --crossing
+COMPACT_ECO_MUTANT_ARGS = --source $(COMPACT_ECO_SRC) $(addprefix --run ,$(COMPACT_BENCH_RUNS)) --config $(COMPACT_ECO_CONFIG) --crossing --skew
 
 compact-eco-mutants: $(COMPACT_ECO_DIR)/design.json
 	SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/eco_mutants.py $(COMPACT_ECO_MUTANTS) $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants 2>&1 | tee $(COMPACT_ECO_DIR)/logs/mutants.log
 
 compact-eco-mutants-fails: $(COMPACT_ECO_DIR)/design.json
 	! SIM_RTL_RUN='$(SIM_RTL_RUN)' python3 tests/eco_mutants.py tests/cases/eco_mutant_survivor.patch $(COMPACT_ECO_MUTANT_ARGS) --work $(COMPACT_ECO_DIR)/mutants_bad > $(COMPACT_ECO_DIR)/logs/mutants_bad.log 2>&1
-	grep -q '^eco_mutant_survivor survived: every bench run and the crossing check passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
+	grep -q '^eco_mutant_survivor survived: every bench run, the crossing check and the skew check passed$$' $(COMPACT_ECO_DIR)/logs/mutants_bad.log
 	@echo "mutant check reports the comment-only mutant as a survivor"
 
 # The changed ends of each fix as they were on the database it starts from, for the run records

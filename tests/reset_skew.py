@@ -21,16 +21,18 @@ CASES = ["d5_report_rst_n", "d6_count_rst_n", "d7_base_presetn", "d8_report_pres
 RESULT = re.compile(r"^case (\w+) (PASS|FAIL): (.*)$")
 TIME_LIMIT_S = 240
 
-# Flops whose reset the bench delivers late, by file: register, reset port, group and bits. A
-# group's flops read the wire RESET_GROUP (rst_n_d5_a, say), which the bench forces to a delayed
-# copy of the reset. Bits left out keep the module's own reset.
+# Flops whose reset the bench delivers late, by file: register or instance, reset port, group and
+# bits. A group's flops read the wire RESET_GROUP (rst_n_d5_a, say), which the bench forces to a
+# delayed copy of the reset. Bits left out keep the module's own reset. An instance has the group
+# wire on its reset port, so a shared module such as kvg_sync2 is skewed in that instance alone.
+# The settle count serves two races, so its group is forced by both d5 and d6.
 GROUPS = {
     "kvg_event_sync.sv": [
         ("request", "rst_n", "d5_a", None),
         ("pending_flags", "rst_n", "d5_b", None),
         ("pending_overflow", "rst_n", "d5_b", None),
         ("pending_index", "rst_n", "d5_b", None),
-        ("settle_count", "rst_n", "d5_b", None),
+        ("settle_count", "rst_n", "settle", None),
         ("acknowledge", "prst_n", "d8_b", None),
     ],
     "kvg_count_sync.sv": [
@@ -39,6 +41,7 @@ GROUPS = {
         ("held_tiles_fetched", "rst_n", "d6_b", (31, 16)),
         ("held_hits", "rst_n", "d6_b", (31, 16)),
         ("acknowledge", "rst_n", "d6_b", None),
+        ("request_synchronizer", "rst_n", "d6_c", None),
     ],
     "kvg_apb_regs.sv": [
         ("base", "rst_n", "d7_a", None),
@@ -73,10 +76,28 @@ def rename_reset(block, reset, group):
     return re.sub(r"\b" + reset + r"\b", f"{reset}_{group}", block)
 
 
+def skew_instances(text, entries, notes, file_name):
+    """Puts each listed instance on its group's reset wire and returns the text and the other entries."""
+    registers = []
+    for entry in entries:
+        name, reset, group, _ = entry
+        match = re.search(r"^[ \t]*\w+[ \t]+" + name + r"[ \t]*\([ \t]*\n.*?^[ \t]*\);", text, re.M | re.S)
+        if not match:
+            registers.append(entry)
+            continue
+        ports, count = re.subn(r"\(\s*" + reset + r"\s*\)", f"({reset}_{group})", match.group(0))
+        if count != 1:
+            raise ValueError(f"{file_name}: {name} has {count} connections to {reset}")
+        text = text[:match.start()] + ports + text[match.end():]
+        notes.append(f"{file_name}: instance {name} on {reset}_{group}")
+    return text, registers
+
+
 def skew_module(text, entries, notes, file_name):
     """Returns the module with each listed flop on its group's reset wire."""
-    resets = sorted({entry[1] for entry in entries})
     wires = sorted({(entry[1], entry[2]) for entry in entries})
+    text, entries = skew_instances(text, entries, notes, file_name)
+    resets = sorted({entry[1] for entry in entries})
     pieces = []
     declarations = []
     position = 0

@@ -8,6 +8,10 @@ module reset_skew_tb;
   localparam real CLK_NS = PCLK_NS / 15.0;
   localparam real CLK_START_NS = 0.25;
 
+  // Held totals must be steady from 65 ps before to 65 ps after a pclk edge that can take them,
+  // as in the crossing check
+  localparam real WINDOW_NS = 0.065;
+
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_BASE = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -194,8 +198,10 @@ module reset_skew_tb;
   // The copies are transport delays, so a pulse shorter than the delay still arrives whole.
   real delay_a_ns;
   real delay_b_ns;
+  real delay_c_ns;
   logic core_reset_a = 1'b0;
   logic core_reset_b = 1'b0;
+  logic core_reset_c = 1'b0;
   logic apb_reset_a = 1'b0;
   logic apb_reset_b = 1'b0;
 
@@ -204,6 +210,8 @@ module reset_skew_tb;
     else core_reset_a = dut.core_rst_n;
     if (delay_b_ns > 0.0) core_reset_b <= #(delay_b_ns) dut.core_rst_n;
     else core_reset_b = dut.core_rst_n;
+    if (delay_c_ns > 0.0) core_reset_c <= #(delay_c_ns) dut.core_rst_n;
+    else core_reset_c = dut.core_rst_n;
   end
 
   always @(dut.apb_rst_n) begin
@@ -221,6 +229,7 @@ module reset_skew_tb;
   task automatic set_skew(bit late_b, real spread_ns);
     delay_a_ns = late_b ? 0.0 : spread_ns;
     delay_b_ns = late_b ? spread_ns : 0.0;
+    delay_c_ns = 0.0;
   endtask
 
   // Sequencer, router and arrays
@@ -437,10 +446,12 @@ module reset_skew_tb;
     end
   endtask
 
-  // D6: a second rst_n against the first load of the held totals
-  // The core totals are set to OLD_TILES and OLD_HITS, which the APB side copies. A first rst_n is
-  // timed so that its load edge L (edge 67) has a pclk edge pclk_offset after it, and a second
-  // rst_n falls offset_ns from L. HITS and TILES_FETCHED are read back to back throughout.
+  // D6: rst_n against the loads of the held totals
+  // The core totals are set to OLD_TILES and OLD_HITS, which the APB side copies. In the first
+  // rounds a first rst_n is timed so that its load edge L (edge 67) has a pclk edge pclk_offset after
+  // it, and a second rst_n falls offset_ns from L. In the rounds after them, rst_n reaches the
+  // acknowledge at core edge E and the request synchronizer and settle count one edge later, while
+  // a take is pending. HITS and TILES_FETCHED are read back to back throughout.
   int load_edge = -1;
   bit reading;
   string hits_fault;
@@ -456,6 +467,72 @@ module reset_skew_tb;
     end
   endtask
 
+  // Capture windows of the held totals
+  // The pclk edge at which the copies take the held totals counts as capturing, and so do the
+  // edges on each side of it, because the acknowledge synchronizer can resolve one edge early or
+  // late.
+  bit watch_windows;
+  string window_fault;
+  realtime held_changes[$];
+  realtime capture_edges[$];
+  int capture_kinds[$];
+  realtime pclk_before = -1.0;
+  bit capture_next;
+
+  function automatic string capture_name(int kind);
+    case (kind)
+      0: return "the pclk edge that takes them";
+      1: return "the pclk edge before the take";
+      default: return "the pclk edge after the take";
+    endcase
+  endfunction
+
+  function automatic void window_check(realtime changed, realtime edge_at, int kind);
+    real offset_ps;
+    if (changed < edge_at - WINDOW_NS || changed > edge_at + WINDOW_NS || window_fault != "") return;
+    offset_ps = (changed - edge_at) * 1000.0;
+    window_fault = $sformatf("held totals (count_sync.held_tiles_fetched, held_hits) changed at %.3f ns, %0.0f ps %s %s at %.3f ns",
+                             changed, offset_ps < 0.0 ? -offset_ps : offset_ps, offset_ps < 0.0 ? "before" : "after",
+                             capture_name(kind), edge_at);
+  endfunction
+
+  function automatic void capture_edge(realtime at, int kind);
+    foreach (capture_edges[number]) begin
+      if (capture_edges[number] == at) return;
+    end
+    foreach (held_changes[number]) window_check(held_changes[number], at, kind);
+    capture_edges.push_back(at);
+    capture_kinds.push_back(kind);
+    if (capture_edges.size() > 8) begin
+      void'(capture_edges.pop_front());
+      void'(capture_kinds.pop_front());
+    end
+  endfunction
+
+  always @(dut.count_sync.held_tiles_fetched or dut.count_sync.held_hits) begin
+    if (watch_windows) begin
+      foreach (capture_edges[number]) window_check($realtime, capture_edges[number], capture_kinds[number]);
+      held_changes.push_back($realtime);
+      if (held_changes.size() > 8) void'(held_changes.pop_front());
+    end
+  end
+
+  // Values before the edge, since the copy registers update after this block has run
+  always @(posedge pclk) begin
+    if (watch_windows) begin
+      if (capture_next) begin
+        capture_next = 1'b0;
+        capture_edge($realtime, 2);
+      end
+      if (dut.count_sync.request === 1'b1 && dut.count_sync.acknowledge_sync === 1'b1 && dut.apb_rst_n === 1'b1) begin
+        capture_edge($realtime, 0);
+        if (pclk_before >= 0.0) capture_edge(pclk_before, 1);
+        capture_next = 1'b1;
+      end
+      pclk_before = $realtime;
+    end
+  end
+
   // The totals are forced for one cycle, because traffic would take 74,565 hits to reach OLD_HITS
   task automatic set_totals();
     logic [31:0] value;
@@ -469,6 +546,36 @@ module reset_skew_tb;
     apb_read(REG_HITS, value);
     if (value !== OLD_HITS) bench_fault(0, $sformatf("HITS read %08h after the totals were set", value));
   endtask
+
+  task automatic start_reading();
+    hits_fault = "";
+    tiles_fault = "";
+    reading = 1'b1;
+    fork
+      read_copies();
+    join_none
+  endtask
+
+  task automatic stop_reading();
+    repeat (150) @(posedge clk);
+    repeat (6) @(posedge pclk);
+    reading = 1'b0;
+    wait fork;
+  endtask
+
+  // A window fault is reported ahead of the values read
+  function automatic void copies_done(int round, string setting, string reset_name);
+    string read_text;
+    string outcome;
+    read_text = hits_fault == "" ? tiles_fault : tiles_fault == "" ? hits_fault : {hits_fault, " and ", tiles_fault};
+    outcome = $sformatf("%s, totals that the core never held (HITS %08h and TILES_FETCHED %08h before the %s, %s after it)",
+                        read_text, OLD_HITS, OLD_TILES, reset_name, held_after());
+    if (window_fault != "") begin
+      outcome = read_text == "" ? {window_fault, " while a take was pending"} : {window_fault, " while a take was pending, and ", outcome};
+    end
+    round_done(round, read_text == "" && window_fault == "", setting, outcome);
+    window_fault = "";
+  endfunction
 
   // Releases rst_n so that the load edge of the settle count is the given core edge
   task automatic first_reset(longint load_at);
@@ -513,12 +620,7 @@ module reset_skew_tb;
     restart(spread_ns, late_b);
     set_totals();
     load_at = load_target();
-    hits_fault = "";
-    tiles_fault = "";
-    reading = 1'b1;
-    fork
-      read_copies();
-    join_none
+    start_reading();
     first_reset(load_at);
     fall = clk_rise(load_at) + offset_ns;
     setting = $sformatf("second rst_n falls %0.0f ps %s load edge %0d, pclk %0.0f ps after it, %s",
@@ -532,14 +634,73 @@ module reset_skew_tb;
     #1.0;
     rst_n = 1'b1;
 
-    repeat (150) @(posedge clk);
-    repeat (6) @(posedge pclk);
-    reading = 1'b0;
-    wait fork;
-    round_done(round, hits_fault == "" && tiles_fault == "", setting,
-               $sformatf("%s, totals that the core never held (HITS %08h and TILES_FETCHED %08h before the first reset, %s after it)",
-                         hits_fault == "" ? tiles_fault : tiles_fault == "" ? hits_fault : {hits_fault, " and ", tiles_fault},
-                         OLD_HITS, OLD_TILES, held_after()));
+    stop_reading();
+    copies_done(round, setting, "first reset");
+  endtask
+
+  // Gives the time of the core edge at which the copy acknowledge next rises, or -1
+  task automatic wait_acknowledge(output realtime rose);
+    bit low;
+    rose = -1.0;
+    low = 1'b0;
+    for (int waits = 0; waits < 400; waits++) begin
+      @(posedge clk);
+      #0.001;
+      if (dut.count_sync.acknowledge === 1'b0) begin
+        low = 1'b1;
+      end else if (low && dut.count_sync.acknowledge === 1'b1) begin
+        rose = $realtime - 0.001;
+        return;
+      end
+    end
+  endtask
+
+  // rst_n falls before_ns ahead of core edge E, which is shift edges from K3, the core edge nearest
+  // P3. P3 is the third pclk edge after the acknowledge rose, at which the APB side takes the copy,
+  // and pclk runs within the capture window of a core edge.
+  task automatic count_order_round(int round, int shift, real before_ns, real phase_ns, real spread_ns);
+    realtime rose;
+    realtime take;
+    realtime fall;
+    real lead_ns;
+    longint target;
+    string setting;
+
+    pclk_offset = phase_ns;
+    restart(0.0, 1'b0);
+
+    // Request synchronizer and settle count late
+    delay_c_ns = spread_ns;
+    set_totals();
+    start_reading();
+    wait_acknowledge(rose);
+    if (rose < 0.0) begin
+      reading = 1'b0;
+      wait fork;
+      bench_fault(round, "no copy acknowledge rose");
+      return;
+    end
+    take = pclk_rise_after(rose, 3);
+    target = clk_after(take - CLK_NS / 2.0) + shift;
+    fall = clk_rise(target) - before_ns;
+    lead_ns = take - clk_rise(clk_after(take - CLK_NS / 2.0));
+    setting = $sformatf("rst_n falls %0.0f ps before core edge K3%+0d, P3 %0.0f ps %s K3, %s", before_ns * 1000.0, shift,
+                        (lead_ns < 0.0 ? -lead_ns : lead_ns) * 1000.0, lead_ns < 0.0 ? "before" : "after",
+                        skew_text(1'b1, spread_ns, "the acknowledge", "the request synchronizer and settle count"));
+    if (fall <= $realtime + 0.01) begin
+      reading = 1'b0;
+      wait fork;
+      return;
+    end
+
+    #(fall - $realtime);
+    if (before_ns < spread_ns && dut.count_sync.acknowledge === 1'b1 && dut.count_sync.request === 1'b1) race_rounds++;
+    rst_n = 1'b0;
+    #1.0;
+    rst_n = 1'b1;
+
+    stop_reading();
+    copies_done(round, setting, "reset");
   endtask
 
   function automatic string held_after();
@@ -560,6 +721,8 @@ module reset_skew_tb;
     real offsets[15] = '{-1.70, -0.90, -0.40, -0.30, -0.22, -0.19, -0.16, -0.14, -0.10, -0.05, -0.02, 0.03, 0.10, 0.45, 0.90};
     real phases[3] = '{0.4, 0.1, 0.7};
     real spreads[2] = '{0.15, 0.20};
+    real befores[3] = '{0.02, 0.12, 0.19};
+    real near_phases[2] = '{0.03, 0.80};
     int round;
     calibrate_load();
     if (load_edge < 0) return;
@@ -569,6 +732,17 @@ module reset_skew_tb;
         foreach (phases[phase]) begin
           foreach (offsets[offset]) begin
             count_rst_n_round(++round, offsets[offset], phases[phase], late_b, spreads[spread]);
+          end
+        end
+      end
+    end
+
+    // The acknowledge first, from its rise to the end of the handshake
+    foreach (spreads[spread]) begin
+      foreach (near_phases[phase]) begin
+        for (int shift = -32; shift <= 4; shift++) begin
+          foreach (befores[choice]) begin
+            count_order_round(++round, shift, befores[choice], near_phases[phase], spreads[spread]);
           end
         end
       end
@@ -714,6 +888,7 @@ module reset_skew_tb;
     first_failure = "";
     delay_a_ns = 0.0;
     delay_b_ns = 0.0;
+    delay_c_ns = 0.0;
     idx_valid = 1'b0;
     idx_data = 64'h0;
     m_axi_arready = 1'b1;
@@ -735,10 +910,14 @@ module reset_skew_tb;
       "d5_report_rst_n": begin
         force dut.event_sync.rst_n_d5_a = core_reset_a;
         force dut.event_sync.rst_n_d5_b = core_reset_b;
+        force dut.event_sync.rst_n_settle = core_reset_b;
       end
       "d6_count_rst_n": begin
         force dut.count_sync.rst_n_d6_a = core_reset_a;
         force dut.count_sync.rst_n_d6_b = core_reset_b;
+        force dut.count_sync.rst_n_d6_c = core_reset_c;
+        force dut.event_sync.rst_n_settle = core_reset_c;
+        watch_windows = 1'b1;
       end
       "d7_base_presetn": begin
         force dut.apb.rst_n_d7_a = apb_reset_a;
