@@ -1,14 +1,20 @@
 # Clocks, derates, drivers and port budgets shared by every mode (ps, fF)
 # The including file sets core_period, apb_period, scan_budget and any case analysis first, and may
-# set path_bound, the bound on crossings and reset inputs.
+# set path_bound, the bound on crossings and reset inputs, and test_clocks, for scan test.
 
 if {![info exists path_bound]} {
     set path_bound 800
 }
 
 # Clocks
+# In scan test the tester drives pclk in phase with clk, at the same period, so pclk is a copy of clk
+# there and the paths between the two are timed as in one clock.
 create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name pclk -period $apb_period [get_ports pclk]
+if {[info exists test_clocks]} {
+    create_generated_clock -name pclk -source [get_ports clk] -divide_by 1 [get_ports pclk]
+} else {
+    create_clock -name pclk -period $apb_period [get_ports pclk]
+}
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
@@ -76,8 +82,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # pclk and clk are asynchronous. Every path between them ends in a two-flop synchronizer or in data
 # held stable by a handshake (BASE, error events, counter copies), so we bound each path to path_bound
 # to keep the skew between held bits below one core period, and drop hold, which has no fixed edge.
-set_max_delay -ignore_clock_latency $path_bound -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency $path_bound -from [get_clocks clk] -to [get_clocks pclk]
+# In scan test the two clocks are in phase, so those paths keep the test clock's setup check instead
+# of the bound. A capture cycle pulses one of the two clocks only (integration notes, section Scan test),
+# so hold between them has no common edge in test either.
+if {![info exists test_clocks]} {
+    set_max_delay -ignore_clock_latency $path_bound -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $path_bound -from [get_clocks clk] -to [get_clocks pclk]
+}
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
@@ -97,3 +108,8 @@ set_input_delay {*}$apb_outside -max $scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
+
+# In scan test scan_en also reaches chain 15, whose hold is then timed from pclk's mean arrival.
+if {[info exists test_clocks]} {
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+}

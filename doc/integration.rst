@@ -164,6 +164,19 @@ The arrays also see the error directly, as ``consN_error`` on the last beat of t
 TILES_FETCHED and HITS are copies of the core's totals, at most 40 ``pclk`` cycles old.
 
 
+Scan test
+---------
+
+The block has 16 scan chains, 15 on ``clk`` and chain 15 on ``pclk``, and ``scan_en`` drives every
+scan flop's SE pin and the test enable of every clock gate. Sign-off's shift mode times shift and
+capture with both clocks at 10 ns, in phase, so the tester or test controller must drive ``clk`` and
+``pclk`` with the same waveform. ``scan_en`` and the scan inputs must reach the pins within 2 ns of
+the test clock edge, and ``scan_en`` must hold its value for the hold time from the mean clock
+arrival of each domain. A capture cycle must pulse ``clk`` or ``pclk``, not both: the paths between
+the two domains are timed for setup at the test clock, but not for hold, since they cross through
+synchronizers and handshakes that have no common edge in function.
+
+
 Hand-off views
 --------------
 
