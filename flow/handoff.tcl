@@ -81,7 +81,7 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
   # are answered from the netlist and must each match something. It is then read
   # as constraints of its own mode.
   set sdc_commands {
-    current_design set_units create_generated_clock set_clock_groups
+    current_design set_units set_clock_groups
     set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock
     set_input_delay set_output_delay set_input_transition set_driving_cell set_load
     set_timing_derate set_case_analysis set_false_path set_max_delay set_min_delay
@@ -117,6 +117,7 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
       $reader alias $command list
     }
     $reader alias create_clock sdc_clock
+    $reader alias create_generated_clock sdc_clock
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
       $reader alias $command sdc_query $command
     }

@@ -36,6 +36,7 @@ set top_derates {}
 set excepted {}
 set port_clock {}
 set period {}
+set source_clock {}
 foreach line [split [string map [list "\\\n" " "] $text] \n] {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
@@ -47,7 +48,10 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
     if {![regexp {\-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> clock port]} {
       error "kvg_$mode.sdc: no clock or port in: $line"
     }
-    dict set port_clock $port $clock
+    # A port timed against both clocks (scan_en in scan test) is compared against its first.
+    if {![dict exists $port_clock $port]} {
+      dict set port_clock $port $clock
+    }
     continue
   }
   if {$command eq "create_clock"} {
@@ -55,6 +59,19 @@ foreach line [split [string map [list "\\\n" " "] $text] \n] {
       error "kvg_$mode.sdc: no name or period in: $line"
     }
     dict set period $clock $value
+    if {[regexp {\[get_ports \{(\w+)\}\]$} $line -> source]} {
+      dict set source_clock $clock $source
+    }
+  }
+  if {$command eq "create_generated_clock"} {
+    if {![regexp {\-name (\w+) -source \[get_ports \{(\w+)\}\] -divide_by (\d+)} $line -> clock source divide]} {
+      error "kvg_$mode.sdc: no name, source port or divider in: $line"
+    }
+    set master [lindex [dict keys [dict filter $source_clock value $source]] 0]
+    if {$master eq ""} {
+      error "kvg_$mode.sdc: no clock on $source before: $line"
+    }
+    dict set period $clock [expr {[dict get $period $master] * $divide}]
   }
   if {$command in {set_driving_cell set_clock_uncertainty}} {
     continue
