@@ -309,8 +309,9 @@ views give it setup and hold arcs against ``clk`` and ``pclk``.
 
 The shift views are written at SS and FF only, the corners at which sign-off times every mode. Shift
 setup is checked at SS against the 10 ns period, and shift hold is worst at FF. TT would add nothing
-for the top. The shift views hold the same arcs as the function views of their corner, to within
-0.01 ps, because the kit's scan flops check both D and SI whatever the level of SE. A top still reads
+for the top. The shift views hold the arcs of the function views, because the kit's scan flops check
+both D and SI whatever the level of SE, and in addition the setup and hold of ``scan_en`` (5,572
+checks per corner against 5,570 in release 3.1's views). A top still reads
 the view of the mode it times, so that a later change to either mode's constraints reaches it.
 
 ``make handoff-compare`` checks every view against the block. For each view it times the routed block
