@@ -25,10 +25,10 @@ The same budget also made the clock gates' SE pins miss their gating check by
 up to 217 ps in ``clk``. No repair can close either, since the budget is gone
 before the first buffer of the ``scan_en`` tree.
 
-``scan_en`` changes only between shift and capture, with the shift clocks at
-10 ns, and sign-off times it in its own shift mode and holds it at 0 in
-function. The layout constraints therefore drop its setup check and keep its
-hold, with that reason written above the line::
+``scan_en`` changes only between shift and capture, with both clocks at 10 ns,
+so its setup at the function clock means nothing. The layout constraints
+therefore drop its setup check and keep its hold, with that reason written
+above the line::
 
     set_false_path -setup -from [get_ports scan_en]
 
@@ -44,6 +44,9 @@ hold buffers                     2,338                   2,166
 
 Both columns were run on the same placed database with the same tree script,
 the left one with a copy of the layout constraints that lacks the false path.
-The shift mode's own timing of ``scan_en`` is judged by the sign-off timing
-group on the routed layout, where setup in shift has 206 ps of slack at the
-slow corner.
+
+This record first said that sign-off times ``scan_en`` in its shift mode and
+quoted 206 ps of shift setup slack. That was wrong: the shift constraints held
+``scan_en`` at 1, so no sign-off mode timed it, and the 206 ps belonged to
+other paths. Sign-off now times it in the shift mode against the 10 ns test
+clocks (runs/scan_enable_shift.rst).
