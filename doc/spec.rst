@@ -1401,5 +1401,6 @@ fail on the RTL of release 3.0 in each of the four cases and pass on that of rel
 
 A second check delivers the reset to two groups of flops of one handshake at different times, 0 ps
 and 150 or 200 ps after the reset synchronizer's output, in both orders and at every fall time
-around the edge of the race, and checks the same outcomes at the APB port. It must fail on release
+around the edge of the race, and checks the same outcomes at the APB port, with the capture-window
+monitor on the held totals. It must fail on release
 3.1 without the two-edge rules in each of the four handshakes and pass with them.

@@ -5,6 +5,13 @@ This page keeps what is signed off and what is left open for each layout of the 
 detail than the README. The figures are in the README's targets table and in runs/signoff.csv, and
 each run is recorded in runs/.
 
+Every level's shift mode times ``scan_en`` against the 10 ns test clocks at SS and FF since commit
+a6f6c5d, with ``pclk`` a copy of ``clk`` in that mode (runs/scan_enable_shift.rst). Until then both
+modes held it constant, so no sign-off below run 16 timed it. Run 16, ``make signoff`` with
+``--record`` at that commit, signed all seven layouts off again, each rebuilt byte for byte: SIGNOFF
+PASS at every level, and our own checks passing but the spare database's listed bus miss. The
+release runs named below came before it.
+
 Release 1.2
 -----------
 
@@ -50,12 +57,10 @@ These are left open, and none of them is a sign-off item:
   would move the misses to the fill stations and come within 3 ps of the port skew limit.
 - Port 3 crosses the macro row twice, because the placer puts some of its crossbar and station
   registers in the south strip. A region that kept them north cost 48 ps of setup and 3,200 cells.
-- The release run of release 1.2, with sign-off version 1.6d, read 145.6 mW on every layout against
-  the 144.3 mW that runs 6 to 10 recorded; the record checks held it within their tolerance, and the
-  table above keeps the recorded figure.
+- Sign-off version 1.6d reads 145.6 to 145.7 mW on the chain's layouts, where runs 6 to 10 recorded
+  144.3 mW with an earlier version. Run 16 recorded the new figures.
 - The DRC deck runs on 116 of the die's 578 windows a draw.
-- ``scan_en`` has no arcs in the Liberty views, since both modes hold it constant, and no top-level
-  flat timing has been run with the views.
+- No top-level flat timing has been run with the Liberty views.
 - ``consN_data`` is not specified while ``consN_valid`` is low.
 - The Murphi models prove liveness only at reduced sizes, and the scheduler model's one-word
   window cannot tell ``LOOKAHEAD`` 4 from 6.
@@ -143,17 +148,19 @@ Open for the derivative, none of them a sign-off item:
 Release 3.1
 -----------
 
-Release 3.1 (``kvg-compact-eco``) is the reset-domain crossing fix, made in metal only on the routed
-database of release 3.0, with its RTL change in eco/rtl_3_1.patch (specification, section
-Reset-domain crossings). It is signed off on its layout but not yet released: run 15 gave SIGNOFF
-PASS kvg-compact-eco with ``--record`` on the layout of commit 08ec113 (nine spares, no change of the
-base layers), and the release run of all seven layouts on a clean clone has not been made. Our own
-checks pass on it: scan shift through all 16 chains, the four-state reset check on the patched RTL
-and on the layout's netlist, the routed floorplan with the spares used and left, the outline and
-every pin against release 3.0 in the layout and in the hand-off LEF, the hold comparison, the path
-report, the bus plan's routed check, 16 of 16 mutants of the changed logic caught by the bench or
-the crossing check, and the crossing check itself, which fails release 3.0 in each of its four
-cases. The hand-off views of release 3.1 agree with the block within 1.21 ps (runs/release_3_1_eco.rst).
+Release 3.1 (``kvg-compact-eco``) is the reset-domain crossing fix and the reset-assertion race fix,
+made in metal only on the routed database of release 3.0, with its RTL change in eco/rtl_3_1.patch
+and eco/rtl_3_1_races.patch (specification, section Reset-domain crossings). It is signed off on its
+layout but not yet released: run 16 gave SIGNOFF PASS kvg-compact-eco with ``--record`` on the
+layout of commit db7eb34 (17 spares, no change of the base layers), and the release run of all
+seven layouts on a clean clone has not been made. Our own checks pass on it: scan shift through all
+16 chains, the four-state reset check on the patched RTL and on the layout's netlist, the routed
+floorplan with the spares used and left, the outline and every pin against release 3.0 in the
+layout and in the hand-off LEF, the hold comparison, the path report, the bus plan's routed check,
+23 of 23 mutants of the changed logic caught by the bench, the crossing check or the reset skew
+check, the crossing check, which fails release 3.0 in each of its four cases, and the reset skew
+check, which fails release 3.1 without the race fix in each of D5 to D8. The hand-off views of
+release 3.1 agree with the block within 1.21 ps (runs/release_3_1_eco.rst, runs/release_3_1_races.rst).
 
 It closes four cases that stay open in releases 1.2, 2.0 and 3.0, whose RTL is not changed. Each
 needs one reset without the other, and the integration notes (section Resets and credits) give the
@@ -171,14 +178,12 @@ rule for each:
   (D4). The rule is that of D3, after which only a stray beat or credit overflow report can still be
   lost this way.
 
-The crossing check (``make reset-crossing-fails``) shows the four cases on the RTL of release 3.0 in
-every CI run. Open in release 3.1:
+The crossing check (``make reset-crossing-fails``) shows the four cases on the RTL of release 3.0,
+and the reset skew check (``make reset-skew-fails``) the four races D5 to D8 on release 3.1 without
+its race fix, in every CI run. Open in release 3.1:
 
-- Four reset-assertion races (design review D5 to D8): a reset whose fall reaches the flops of one
-  handshake at different clock edges can still swap or mix a report, give one counter copy that the
-  core never held, leave BASE uncleared after a very short ``presetn``, or lose a report cut in the
-  ``pclk`` cycle in which STATUS takes it. Each needs a fall within about 200 ps of a clock edge.
-  The design review proposes a fix for each, and no test covers them, since an RTL simulation resets
-  every flop at once.
-- Hold is +0.7 ps at FF, the derivative's own path, which the fix does not touch.
+- Hold is +0.7 ps at FF, the derivative's own path, which the fixes do not touch.
+- The reset skew check skews only the listed groups of each handshake, runs ``pclk`` at 80 MHz only,
+  and sees the counter-copy race through a capture-window monitor, since a zero-delay run cannot
+  show a torn copy (runs/release_3_1_races.rst).
 - The window's ``kept + 1`` mutant survives sign-off's draw here too, as in every level.

@@ -424,3 +424,33 @@ run.
      - 0
      - 7,942
      - 49,182
+   * - Race fix of release 3.1, metal only (``release_3_1_races.rst``)
+     - db7eb34
+     - routed, eight spares, no base-layer change
+     - +196 (changed ends)
+     - 0
+     - +12.0 (changed ends)
+     - 0
+     - 0
+     - 7,942
+     - 49,182
+   * - Scan enable in the shift mode, five forms (``scan_enable_shift.rst``)
+     - e652c65 to a6f6c5d
+     - sign-off's timing groups on the layouts of release 1.0 and the grade; the fifth form passes
+     - -2,080 (first form, shift)
+     - n/a
+     - -89.9 (fourth form, shift)
+     - 0
+     - 0
+     - 7,715 (1.0)
+     - 46,545 (1.0)
+   * - Run 16, all seven levels recorded (``release_3_1_races.rst``, ``scan_enable_shift.rst``)
+     - a6f6c5d
+     - SIGNOFF PASS at every level with ``--record``
+     - +59.7 (3.1)
+     - 0
+     - +0.8 (3.1)
+     - 0
+     - 0
+     - 7,942 (3.1)
+     - 49,182 (3.1)
