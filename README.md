@@ -44,8 +44,8 @@ only in the period, the bounds and the outline.
 
 | Target | Specification | Release 1.2 | 1300 MHz grade | Compact derivative |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833.3 / 769.2 / 833.3 ps | +55.9 ps (shift +329.2) | +22.5 ps (shift GRADE_SHIFT) | +57.6 ps (shift +163.6) |
-| `scan_en` at the 10 ns test clock, setup SS / hold FF | slack >= 0 | +5,821 / +59.6 ps | GRADE_SE | +5,884 / +8.5 ps |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 833.3 / 769.2 / 833.3 ps | +55.9 ps (shift +329.2) | +22.5 ps (shift +243.3) | +57.6 ps (shift +163.6) |
+| `scan_en` at the 10 ns test clock, setup SS / hold FF | slack >= 0 | +5,821 / +59.6 ps | +6,253 / +5.0 ps | +5,884 / +8.5 ps |
 | Hold at FF, 8 ps | slack >= 0 | +1.6 ps | +1.7 ps | +0.73 ps |
 | Bound on crossings and resets | 800 / 750 / 800 ps | met | met | met |
 | Die | 2:1, fixed | 334.80 x 167.40 um, 56,045 um2 | the same, every pin as in 1.2 | 315.36 x 157.68 um, 49,726 um2 |
@@ -60,7 +60,7 @@ only in the period, the bounds and the outline.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30, 19 | 30, 19 | 30, 19 |
 | Routing on M1 to M7 | no overflow, no violation | 0, 0 | 0, 0 | 0, 0 |
 | Spare cells: nearest group to every control register | 23 groups, within 40 um | 37.5 um | 35.4 um | 28.7 um |
-| Power on the workload (estimate) | none | 145.7 mW | GRADE_POWER mW | 147.8 mW |
+| Power on the workload (estimate) | none | 145.7 mW | 158.2 mW | 147.8 mW |
 
 Release 3.1 (sign-off run 16, the fixes of commits 08ec113 and db7eb34 on the layout of run 13) has
 every figure of the compact derivative but setup, +59.7 ps (shift +166.1), hold, +0.76 ps, and
