@@ -108,8 +108,8 @@ the specification's estimate of SRAM power, so they are estimates.
 design, bench, coverage and mutant checks, our own reset, scan, floorplan and bus plan checks with
 their failing cases, the flow through placement with equivalence and the early sign-off, for
 release 1.2, the 1300 MHz grade and the compact derivative, and the bench, crossing check, reset
-skew check, synthesis, equivalence and early check of release 3.1. The 41 steps took 10 minutes
-(605 s) on a clean clone of a6f6c5d with an empty `HOME`, beside two sign-offs.
+skew check, synthesis, equivalence and early check of release 3.1. The 41 steps took 6 minutes
+(376 s) on a clean clone of 6b8b0eb with an empty `HOME`.
 
 `make gds`, `make eco-gds`, `make spare-gds`, `make fix-gds`, `make grade-gds`, `make compact-gds`
 and `make compact-eco-gds` build the seven layouts into `build/`, each stage rerun only when the content of
