@@ -587,11 +587,11 @@ The core collects its error events (the three tile flags, stray beats and credit
 reports, and only one report is in flight to the APB side at a time. A report holds every event
 raised since the previous report was sent, and its index is that of the first tile marked in it. The
 core sends a report in the cycle after it holds an event, or once the handshake of the report in
-flight has ended. In release 3.1 the APB side acknowledges a report at the edge at which STATUS takes
-it, and the handshake takes up to about 9 ``pclk`` cycles. Releases 1.2, 2.0 and 3.0 acknowledge at
-the capture, one ``pclk`` edge earlier, and take up to about 8. A report is taken into STATUS at one
-``pclk`` edge: its flags are ORed into STATUS at that edge, and ERROR_INDEX is loaded with its index
-at the same edge if both of these hold:
+flight has ended. In release 3.1 the APB side acknowledges a report one ``pclk`` edge after STATUS
+takes it, and the handshake takes up to about 10 ``pclk`` cycles. Releases 1.2, 2.0 and 3.0
+acknowledge at the capture, two ``pclk`` edges earlier, and take up to about 8. A report is taken
+into STATUS at one ``pclk`` edge: its flags are ORed into STATUS at that edge, and ERROR_INDEX is
+loaded with its index at the same edge if both of these hold:
 
 * the report carries at least one of the three tile flags;
 * none of STATUS bits 1 to 3 stays set after the edge from before it. A bit that a write completing
